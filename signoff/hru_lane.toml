@@ -1,0 +1,46 @@
+include = "signoff/hru_lane.limits.toml"
+design = "designs/hru_lane.json"
+
+[files]
+synth = "build/hru_lane/1_synth.v"
+odb = "build/hru_lane/6_final.odb"
+gds = "build/hru_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hru_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hru_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# lane budgets: data ports are registered on both sides, and the global
+# hold leaves the lane 55% of the period less setup uncertainty
+[[timing.port]]
+name = ["dist_*", "rst"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["sum_*"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["hold"]
+modes = ["func"]
+input_pct = [0, 43.75]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
