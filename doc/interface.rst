@@ -213,8 +213,8 @@ Registers
 
 A write to MASK_DATA3 writes the 64-bit word to the slot and word of
 MASK_ADDR and then adds one to its word field, modulo 256. A slot is busy
-from the acceptance of a vector's first beat until its last mask word has
-been used. A write to MASK_DATA3 while its slot is busy writes nothing,
+from the cycle in which the ingress opens a vector on it (the vector's first
+beat leaves the skid buffer) until its last mask word has been used. A write to MASK_DATA3 while its slot is busy writes nothing,
 leaves MASK_ADDR as it was and answers error. A read or write of any other
 address answers error. Writes to read-only registers answer error.
 
@@ -304,12 +304,21 @@ While ``rst_n`` is low and for three cycles after it rises, ``in_ready`` and
 ``out_valid`` are low. Vectors in flight are lost, and STATUS, MASK_ADDR,
 MASK_DATA0 to MASK_DATA3 and VECTOR_COUNT return to zero. After the reset the
 ingress waits for a beat with ``in_first``, so a vector that starts in the
-first cycle in which ``in_ready`` is high is taken whole. The ring node
-answers busy to a request for this unit while it sees the core reset, and an
-outstanding request is dropped. Mask contents are kept.
+first cycle in which ``in_ready`` is high is taken whole. The remaining beats
+of a vector that the reset interrupted are dropped, each setting the framing
+error. The ring node
+answers busy to a request for this unit while it sees the core reset. A
+request that the core had not carried out before the reset is answered busy
+and is not carried out. One that it had carried out keeps its result, so it is
+never carried out twice. Mask contents are kept.
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and flits that arrive
-are lost. The handshake between the two domains is cleared on both sides.
-The core's registers, both streams and the masks are not affected, and a
-request that the core had started is dropped unanswered. The first request
-after the reset is taken as new.
+While ``ring_rst_n`` is low and for two cycles of ``ring_clk`` after it
+rises, ``ring_out_valid`` is low and flits that arrive are lost. After that the
+node takes no flit until it has seen a cycle with ``ring_in_valid`` low (the
+last of those two cycles counts), so a packet is passed on whole or not at
+all. The ring node drops its outstanding request and any held result,
+and starts no new request until the core has answered the one it was given
+before. The core answers busy, and carries out nothing, while it sees the ring
+reset. The core's registers, both streams and the masks are not affected. The
+first request after the reset is taken as new, so a write that was cut by the
+reset may be carried out again when the ring master repeats it.
