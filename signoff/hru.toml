@@ -19,9 +19,34 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "hru_lane"
-lef = "build/hru_lane/views/hru_lane.lef"
+lef = "build/hru_lane/hru_lane.lef"
 gds = "build/hru_lane/6_final.gds"
-lib = { slow = "build/hru_lane/views/hru_lane_SS.lib", typical = "build/hru_lane/views/hru_lane_TT.lib", fast = "build/hru_lane/views/hru_lane_FF.lib" }
+lib = { slow = "build/hru_lane/hru_lane_slow.lib", typical = "build/hru_lane/hru_lane_typical.lib", fast = "build/hru_lane/hru_lane_fast.lib" }
+
+# the stream and ring budgets hold in shift too, where both clocks run at
+# 10 ns; scan ports take half the period on each side
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

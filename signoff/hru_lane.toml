@@ -21,17 +21,14 @@ name = "fakeram_256x64"
 # hold leaves the lane 55% of the period less setup uncertainty
 [[timing.port]]
 name = ["dist_*", "rst"]
-modes = ["func"]
 input_pct = [0, 50]
 
 [[timing.port]]
 name = ["sum_*"]
-modes = ["func"]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = ["hold"]
-modes = ["func"]
 input_pct = [0, 43.75]
 
 [[timing.port]]

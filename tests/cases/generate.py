@@ -94,6 +94,12 @@ class Case:
         words = [self.masks[slot].get(word, 0) for word in range((count + 63) // 64)]
         return model.mask_bits_from_words(words, count)
 
+    # full-scale inputs whose signs cancel the mask, so that the butterfly
+    # and array sums reach their top bits
+    def extreme_elements(self, slot, n, block_exp):
+        bits = self.mask_bits(slot, n)
+        return [bf16(bits[index], block_exp, 127) for index in range(n)]
+
     def phase(self, tag=0, drain=True, payload=0):
         self.words.append((KIND_PHASE << 120) | (payload << 32) | (0 if drain else PHASE_NO_DRAIN) | tag)
 
@@ -118,6 +124,8 @@ class Case:
         good = legal and sent == beats_expected and not incomplete
         if good:
             self.ensure_mask(slot, n)
+        if good and style == "extreme":
+            elements = self.extreme_elements(slot, n, block_exp)
         tiles = []
         alternate_tiles = []
         if good:
@@ -209,6 +217,10 @@ def mixed():
         case.vector(code, k, slot=rng.randint(1, 2))
     case.vector(3, 9, slot=0)
     case.vector(0, 3, slot=1)
+    case.phase()
+    case.vector(3, 9, slot=0, style="extreme")
+    case.vector(1, 10, slot=0, style="extreme")
+    case.vector(0, 13, slot=0, style="extreme")
     case.phase()
     return case
 

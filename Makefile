@@ -1,0 +1,156 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+CLK_PERIOD ?= 1040
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# kit views
+# Vt flavours in order of preference. The first one gives the flops, ties and
+# clock buffers. Synthesis maps to the first two, and timing repair may also
+# swap to SLVT.
+SYNTH_VTS := L R
+FLOW_VTS := L R SL
+KIT_DIR := build/kit
+
+kit_libs = $(foreach vt,$(2),\
+  $(KIT_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib \
+  $(KIT_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib \
+  $(KIT_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib \
+  $(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib \
+  $(KIT_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SS_LIBS := $(call kit_libs,SS,$(FLOW_VTS))
+FF_LIBS := $(call kit_libs,FF,$(FLOW_VTS))
+TT_LIBS := $(call kit_libs,TT,$(FLOW_VTS))
+SYNTH_LIBS := $(call kit_libs,SS,$(SYNTH_VTS))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+
+$(KIT_DIR)/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+export FLOW_HOME PLATFORM_DIR THREADS CLK_PERIOD
+export SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS
+
+design_files = $(shell jq -r '.files[]' $(1))
+LANE_RTL = $(call design_files,designs/hru_lane.json)
+TOP_RTL = $(call design_files,design.json)
+
+# synthesis
+# The adder map is left out and ABC runs on its own after the generic passes,
+# mapping for delay. DFFHQx4 has no scan twin, so it is never used.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_ENV = DESIGN_TOP=$(1) BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports \
+  SYNTH_LIBS="$(SYNTH_LIBS)" DFF_LIB=$(KIT_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  DONT_USE_CELLS="$(DONT_USE)" ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
+  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 \
+  TIEHI_CELL="TIEHIx1_ASAP7_75t_L H" TIELO_CELL="TIELOx1_ASAP7_75t_L L" \
+  BUFFER_CELL="BUFx2_ASAP7_75t_L A Y"
+
+# A stage writes its netlist beside the old one and replaces it only when the
+# content changed, so that later stages are not rerun for an RTL comment.
+define synthesize
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	$(SYNTH_ENV) RTL_FILES="$(2)" BLACKBOX_MODULES="$(3)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  $(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/common/synth.tcl
+	cmp -s build/$(1)/1_synth.v.new build/$(1)/1_synth.v \
+	  && rm build/$(1)/1_synth.v.new || mv build/$(1)/1_synth.v.new build/$(1)/1_synth.v
+	@touch $@
+endef
+
+build/hru_lane/1_synth.stamp: $(LANE_RTL) designs/hru_lane.json flow/common/synth.tcl $(SYNTH_LIBS)
+	$(call synthesize,hru_lane,$(LANE_RTL),)
+
+build/hru/1_synth.stamp: $(TOP_RTL) design.json flow/common/synth.tcl $(SYNTH_LIBS)
+	$(call synthesize,hru,$(TOP_RTL),hru_lane)
+
+build/%/1_synth.v: build/%/1_synth.stamp ;
+
+# physical stages
+# Each stage reads the previous stage's database and writes its own, with a
+# log and reports under the level's build folder.
+run_stage = LEVEL=$(1) $(OPENROAD) -exit -no_init \
+  -log build/$(1)/logs/$(2).log $(3)
+
+build/%/1_scan.odb: build/%/1_synth.v scripts/flow/scan_replace.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc $(SS_LIBS) $(FF_LIBS)
+	$(call run_stage,$*,1_scan,scripts/flow/scan_replace.tcl)
+
+build/%/2_floorplan.odb: build/%/1_scan.odb flow/%/floorplan.tcl flow/%/setup.tcl flow/common/procs.tcl
+	$(call run_stage,$*,2_floorplan,flow/$*/floorplan.tcl)
+
+build/%/2_pdn.odb: build/%/2_floorplan.odb flow/%/pdn.tcl flow/%/setup.tcl flow/common/procs.tcl
+	$(call run_stage,$*,2_pdn,flow/$*/pdn.tcl)
+
+build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+	$(call run_stage,$*,3_place,flow/$*/place.tcl)
+
+build/%/3_global_place.odb: build/%/2_pdn.odb flow/%/place.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+	PLACE_STOP=global $(call run_stage,$*,3_global_place,flow/$*/place.tcl)
+
+build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+	$(call run_stage,$*,4_cts,flow/$*/cts.tcl)
+
+build/%/3_place.png: build/%/3_place.odb scripts/flow/save_image.py
+	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/3_image.log 2>&1
+
+# lane views for the top
+# The top is placed against the lane's latest database with a clock tree.
+# Until the lane is routed that is its tree stage, so the top's figures are
+# estimates. Views from a database without a tree carry the unbuffered clock
+# net's delay (2.7 ns) as the lane's clock latency.
+LANE_VIEW_SOURCE ?= 4_cts.odb
+LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
+
+build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=slow $(call run_stage,hru_lane,views_slow,scripts/flow/write_abstract.tcl)
+
+build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=typical $(call run_stage,hru_lane,views_typical,scripts/flow/write_abstract.tcl)
+
+build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=fast $(call run_stage,hru_lane,views_fast,scripts/flow/write_abstract.tcl)
+
+build/hru/1_scan.odb: $(LANE_VIEWS)
+
+# targets
+.PHONY: lane-synth top-synth lane-views lane-place lane-cts top-place ci-flow early-dbs clean-lane clean-top ci
+
+lane-synth: build/hru_lane/1_synth.v
+top-synth: build/hru/1_synth.v
+
+lane-views: $(LANE_VIEWS)
+lane-place: build/hru_lane/3_place.odb build/hru_lane/3_place.png
+lane-cts: build/hru_lane/4_cts.odb
+top-place: build/hru/3_place.odb build/hru/3_place.png
+
+# CI holds the lane through global placement to its floorplan and scan targets.
+ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py
+	$(OPENROAD) -python -exit scripts/checks/check_floorplan.py --level hru_lane \
+	  --design build/hru_lane/3_global_place.odb
+
+early-dbs:
+	@echo build/hru_lane/3_place.odb build/hru/3_place.odb
+
+clean-lane:
+	rm -rf build/hru_lane
+clean-top:
+	rm -rf build/hru
+
+# continuous integration
+# The function checks and the lane's flow run side by side; the script prints
+# one line a step and a count.
+ci:
+	scripts/ci/run.sh

@@ -1,0 +1,14 @@
+if {![info exists clk_period]} {
+  set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1040}]
+}
+
+# core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan is off in normal operation, so the scan inputs of the flops and the
+# test enable of the clock gates hold still
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] hru_lane.common.sdc]

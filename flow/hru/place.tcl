@@ -1,0 +1,54 @@
+source flow/hru/setup.tcl
+load_stage 2_pdn.odb
+read_kit_libs
+read_sdc constraints/hru.func.sdc
+set_wire_parasitics
+set_flow_dont_use
+
+# The scan inputs are tied low until the chains are stitched, and that net
+# is replaced then, so it gets no buffer tree.
+set_dont_touch [get_nets scan_tie_low]
+
+# global placement
+# Port buffers go in first so that the placer sees the cells that will drive
+# and load the pins.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Scan enable and test mode are constants in normal operation, so repair
+# would leave their nets alone. They are freed for repair_design alone,
+# which buffers their trees for the shift mode, and held again for timing.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc constraints/hru.func.sdc
+report_timing_summary [report_path global_place_timing.txt]
+
+# CI stops here, with the cells legalized so that rows and keep-outs can be
+# checked
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  detailed_placement
+  save_stage 3_global_place.odb
+  exit
+}
+
+# detailed placement and repair
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_timing_summary [report_path place_timing.txt]
+report_cells [report_path place_cells.txt]
+
+# the second stepping's clock, for reference only
+set clk_period 1000
+read_sdc constraints/hru.func.sdc
+estimate_parasitics -placement
+report_timing_summary [report_path place_timing_1000.txt]
+
+save_stage 3_place.odb

@@ -1,0 +1,19 @@
+set level hru
+source flow/common/procs.tcl
+
+set_thread_count $::env(THREADS)
+
+# the hardened lane, by its abstract and timing views
+set block_lefs {build/hru_lane/hru_lane.lef}
+set block_libs {slow build/hru_lane/hru_lane_slow.lib typical build/hru_lane/hru_lane_typical.lib fast build/hru_lane/hru_lane_fast.lib}
+
+# the top routes signals on M1 to M7 and keeps M8 and M9 for power
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+
+set utilization_target 52.0
+
+# placement
+set placement_density 0.60

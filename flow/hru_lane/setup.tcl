@@ -1,0 +1,17 @@
+set level hru_lane
+source flow/common/procs.tcl
+
+set_thread_count $::env(THREADS)
+set block_lefs {}
+set block_libs {slow {} typical {} fast {}}
+
+# lanes route on M1 to M6, with their supply pins on M6
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+set utilization_target 54.0
+
+# placement
+set placement_density 0.62

@@ -1,0 +1,22 @@
+source flow/hru_lane/setup.tcl
+set source_stage $::env(ABSTRACT_SOURCE)
+load_stage $source_stage
+
+# abstract
+# Every layer up to M6 is blocked over the whole outline except at the pins,
+# so the top sees the lane as a solid block under its M7.
+set corner $::env(ABSTRACT_CORNER)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [build_path hru_lane.lef]
+}
+
+# timing views, one corner a session
+# The views are written without the port drivers, which the top supplies.
+read_kit_libs $corner
+set ::clock_tree_built 1
+read_sdc constraints/hru_lane.func.sdc
+set_propagated_clock [all_clocks]
+set_drive 0 [all_inputs]
+set_wire_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name hru_lane_$corner [build_path hru_lane_$corner.lib]
