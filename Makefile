@@ -56,16 +56,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_ENV = DESIGN_TOP=$(1) BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports \
   SYNTH_LIBS="$(SYNTH_LIBS)" DFF_LIB=$(KIT_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   DONT_USE_CELLS="$(DONT_USE)" ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
-  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 ABC_DELAY=$(ABC_DELAY_$(1)) \
+  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 \
   TIEHI_CELL="TIEHIx1_ASAP7_75t_L H" TIELO_CELL="TIELOx1_ASAP7_75t_L L" \
   BUFFER_CELL="BUFx2_ASAP7_75t_L A Y"
-
-# ABC sees no wires. The lane met its clock at placement with the period as
-# its target. The top's scaling multipliers missed by 418 ps at global
-# placement with it, behind factor nets of 180 loads each, so the top is
-# mapped against two thirds of the period.
-ABC_DELAY_hru_lane = $(CLK_PERIOD)
-ABC_DELAY_hru = 690
 
 # A stage writes its netlist beside the old one and replaces it only when the
 # content changed, so that later stages are not rerun for an RTL comment.

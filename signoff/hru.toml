@@ -43,6 +43,13 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# in shift the resets are timed as ordinary inputs of the test clock, so
+# that scan can drive them; in operation they are asynchronous
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_pct = [0, 50]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0, 50]

@@ -54,7 +54,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $file "set_load $::env(ABC_LOAD_FF)"
 close $file
-abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $::env(ABC_DELAY)
+abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $::env(CLK_PERIOD)
 
 splitnets
 opt_clean -purge

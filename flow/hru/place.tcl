@@ -34,18 +34,25 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 }
 
 # detailed placement and repair
+# Paths are repaired against the second stepping's 1,000 ps, because its ECO
+# may not change the function. Against 1,040 ps the scaling multipliers were
+# left 73 ps short of 1,000.
 detailed_placement
 optimize_mirroring
+set clk_period 1000
+read_sdc constraints/hru.func.sdc
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 
+set clk_period 1040
+read_sdc constraints/hru.func.sdc
+estimate_parasitics -placement
 report_timing_summary [report_path place_timing.txt]
 report_cells [report_path place_cells.txt]
 
-# the second stepping's clock, for reference only
+# the second stepping's clock
 set clk_period 1000
 read_sdc constraints/hru.func.sdc
 estimate_parasitics -placement

@@ -9,5 +9,5 @@ if openroad -python -exit scripts/checks/check_floorplan.py --level hru_lane --d
   echo "the floorplan check passed a turned SRAM"
   exit 1
 fi
-grep -i "orient" build/ci/turned_macro.log || { echo "the check failed, but not on the orientation"; cat build/ci/turned_macro.log; exit 1; }
+grep -E "^FAIL macros/orientation" build/ci/turned_macro.log || { echo "the check failed, but not on the orientation"; cat build/ci/turned_macro.log; exit 1; }
 echo "the floorplan check rejected the turned SRAM"

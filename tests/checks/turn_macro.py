@@ -13,7 +13,7 @@ block = database.getChip().getBlock()
 
 turned = 0
 for inst in block.getInsts():
-    if inst.getMaster().isBlock() and "g_set[0].g_bank[0]" in inst.getName():
+    if inst.getMaster().isBlock() and "g_set[0].g_bank[0]" in inst.getName().replace("\\", ""):
         inst.setPlacementStatus("PLACED")
         inst.setOrient("R0")
         turned += 1

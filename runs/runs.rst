@@ -1,0 +1,203 @@
+Runs
+====
+
+Every run below is at full size, at SS (0.63 V, 100 C) with the
+constraints' 5% derates and 30 ps setup uncertainty, on 8 threads (4 for
+the first two). Placement figures use estimated wire parasitics and ideal
+clocks unless the stage is the clock tree. Figures that rest on the SRAM's
+typical-only model carry its 10% derate and are estimates. No run has been
+routed yet, so the overflow and DRC columns are empty. Utilization is the
+specification's: standard cells and taps over the core less SRAMs and lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS at 1,040 ps
+     - TNS at 1,040 ps
+     - WNS at 1,000 ps
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilization
+   * - L1
+     - 4b8428c (flow before the growth change)
+     - ``hru_lane``
+     - placement
+     - +192.3 ps
+     - 0
+     - +152.3 ps
+     - not reported
+     - not routed
+     - not routed
+     - 25,528
+     - 3,930
+     - 44.9%
+   * - T1
+     - 4b8428c (flow before the lane's tree)
+     - ``hru``
+     - placement, failed
+     - -2,100.2 ps
+     - -493,043 ps
+     - -2,140.2 ps
+     - not reported
+     - not routed
+     - not routed
+     - 44,481
+     - 6,083
+     - 41.5%
+   * - L2
+     - 4b8428c
+     - ``hru_lane``
+     - placement
+     - +167.2 ps
+     - 0
+     - +127.2 ps
+     - -15.5 ps (before the tree)
+     - not routed
+     - not routed
+     - 25,556
+     - 3,919
+     - 49.9%
+   * - L2
+     - 4b8428c
+     - ``hru_lane``
+     - clock tree
+     - +32.5 ps
+     - 0
+     - +16.0 ps
+     - +20.1 ps
+     - not routed
+     - not routed
+     - see L2-cts
+     - see L2-cts
+     - see L2-cts
+   * - T2
+     - 4b8428c
+     - ``hru``
+     - placement
+     - -33.2 ps
+     - -674.9 ps
+     - -73.2 ps
+     - -275.8 ps (before the tree)
+     - not routed
+     - not routed
+     - 44,761
+     - 6,110
+     - 47.3%
+   * - T3
+     - 93b4723
+     - ``hru``
+     - placement
+     - T3_WNS
+     - T3_TNS
+     - T3_WNS1000
+     - T3_HOLD
+     - not routed
+     - not routed
+     - T3_CELLS
+     - T3_AREA
+     - T3_UTIL
+
+L1: the first placed lane
+-------------------------
+
+The lane's floorplan sized its core from the scan netlist with a growth of
+1.20 for the tree, repair and hold cells, at the 54% target. Placement grew
+the cells by under 1%, so the lane came out at 44.9%:
+
+::
+
+   outline 64.800 x 227.340 um, core 63.936 x 224.640 um (strip 30.5 um, north block 53.0 um)
+   scan netlist utilization 45.1% (target 54.0% after growth)
+   cells 25528  cells_SL 0 0.0%  utilization_pct 44.9
+
+Timing had margin at both clocks. The worst paths run from ``load_valid_reg``
+in the array's column hand-over to the coefficient registers
+(``u_array.term_signs``), 152 ps inside 1,000 ps, and through the butterfly's
+stage 4 delay line (``g_stage[4]``), 156 ps inside. The growth was cut to 1.08,
+which keeps the tree and hold repair's share, for L2.
+
+T1: the top against a lane view without a tree
+----------------------------------------------
+
+The lane's timing views were written from its placed database. With no clock
+tree, the lane's clock pin drives 4,452 flops through its clock gates, and
+the view gave the lane a clock latency of 2.7 to 11 ns:
+
+::
+
+   pin("clk") ... timing_type : min_clock_tree_path; values("2671.86328");
+   hold_reg/QN -> u_lane0/hold   -2671.9 macro clock tree delay   -2100.2 slack (VIOLATED)
+
+Every path into a lane failed by about 2 ns, which hid the top's own paths.
+The lane now gets a clock-tree stage (``flow/hru_lane/cts.tcl``), and its
+views are written from that database, one corner a session, slow, typical
+and fast. The scan inputs are tied to one net until the chains are stitched,
+so the maximum-slew report lists every ``SI`` pin; those are left for the
+stitching step.
+
+L2: the lane at its new outline, then its clock tree
+----------------------------------------------------
+
+::
+
+   outline 62.640 x 220.860 um, core 61.776 x 218.160 um (strip 28.3 um, north block 46.6 um)
+   scan netlist utilization 50.0% (target 54.0% after growth)
+   placement: setup_wns_ps 167.2 (1,040 ps), 127.2 (1,000 ps), cells_SL 0.0%
+
+The tree (BUFx12f root, BUFx4 to BUFx12f, M5 wires) put 261 hold buffers in
+and left setup at +32.5 ps at 1,040 ps and +16.0 ps at 1,000 ps. The worst
+path is now the global hold at its clock gates:
+
+::
+
+   hold (in) 454.5 input external delay, clock network delay (propagated) 358.3
+   u_buffer.g_set[0].u_gate.u_cell/ENA ... 1073.7 arrival
+   u_buffer.g_set[0].u_gate.u_cell/CLK   157.3 clock network delay   32.5 slack (MET)
+   setup skew 262.22 (rst_q_reg/CLK 372.51, u_read_gate.u_cell/CLK 140.29)
+
+The port delay counts from the mean arrival at the lane's registers, 358 ps,
+while the clock gates sit near the root at 140 to 157 ps. The lane's own
+share of the path is 261 ps plus 61 ps of gate setup, against its budget of
+556 ps, so the loss is the gates' early clock. Moving the gates down the tree
+is the next step for this path. The shift mode and the hold check at FF were
+not run.
+
+T2: the first placed top
+------------------------
+
+The top synthesized to 38,182 cells (5,432 um2), against the plan's 16,000
+cells and 2,600 um2. The eight scaling elements are 19,800 cells of it and
+the egress FIFO 5,300. With the area grown by 1.18, the outline came out at
+289.44 x 248.94 um (1.16:1) with a north band 25.4 um deep, where the plan
+had 270 x 220 um and about 12 um:
+
+::
+
+   outline 289.440 x 248.940 um (1.16:1), band 25.4 um, west column 32.8 um
+   cells 44761  cells_L 34.2%  cells_R 56.1%  cells_SL 9.7%  utilization_pct 47.3
+
+Placement ended at -33.2 ps at 1,040 ps and -73.2 ps at 1,000 ps. The worst
+paths are the scaling multipliers' first stage, a 22 x 4 bit product behind
+the factor register's fanout of about 180 loads, which ABC had mapped as a
+ripple of MAJ cells because it aimed at the full period with no wires:
+
+::
+
+   u_scale.factor1[14]_reg/QN 124.1, three buffers to 394.3, then 17 MAJ/OA stages
+   -> u_scale.gen_element[7].u_element.partial2[3][24]_reg/D   -73.2 slack (VIOLATED)
+   u_xlane.capture_data[127]_reg -> u_xlane.pair_sum[0][42]_reg -57.5 slack (VIOLATED)
+
+The top is now mapped against 690 ps (T3). If that is not enough, the
+partial products get their own stage in the RTL.
+
+T3: the top mapped against 690 ps
+---------------------------------
+
+T3_TEXT

@@ -18,7 +18,43 @@ full sign-off runs are the next work, listed in signoff/pending.
 
 ## Targets and results
 
-FIGURES
+Figures are from the runs in runs/runs.rst, at SS with 5% derates and 30 ps
+of setup uncertainty, before routing, so all timing is an estimate from
+placement or, for the lane, its clock tree. The throughput and the function
+checks come from `make ci` at commit 93b4723.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, 93b4723 |
+| core clock, first stepping | 1,040 ps | lane +167.2 ps placed, +32.5 ps after its tree; top T3_WNS placed | L2, T3 |
+| core clock, second stepping (ECO) | 1,000 ps, placed within 5% | lane +127.2 ps placed, +16.0 ps after its tree; top T3_WNS1000 placed | L2, T3 |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top T3_SLVT (placed) | L2, T3 |
+| utilization of the final database | lane 54%, top 52% | lane 49.9%, top T3_UTIL, both at placement | L2, T3 |
+| top outline | about 1.2:1, rectangles | 289.44 x 248.94 um, 1.16:1 | T2, T3 |
+| channels between lanes | at most 12 um | 2 um, no rows (floorplan check) | T3 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by the floorplan check; not routed | L2, T3 |
+| cells | lane about 24,000, top about 16,000 of its own | lane 26,344 synthesized, 25,556 placed; top 38,182 synthesized, T3_CELLS placed | L2, T3 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L2, T3 |
+| coverage | 90% of lines and branches | passes at both levels | `make ci`, 93b4723 |
+| mutants | 26 of 30 and 14 of 20 caught | passes at both levels, three survivors each (below) | `make ci`, 93b4723 |
+| hold at SS and FF, static IR drop (3%), DRC, LVS, sign-off | SIGNOFF PASS at every level | not run | signoff/pending |
+
+The top is 2.4 times the planned cell count. The eight scaling elements, each a
+22 x 16 bit multiplier with normalization and rounding, are 19,800 cells of
+its 38,182, and the eight-tile egress FIFO 5,300. The design was neither
+padded nor cut to meet the estimate; the north band is 25.4 um deep instead of
+about 12 um as a result.
+
+Surviving mutants, each listed with the reason no test reaches it:
+
+| level | mutant | reason |
+|---|---|---|
+| hru_lane | `u_array.loading[174]` inverted (lane_array) | not explained yet: the full-scale case added for it still passes; open |
+| hru_lane | one bit of the `lane_matrix` table | not traced to its (m, r) entry yet; open |
+| hru_lane | the lane's descriptor taken on every beat, not only the first | the top holds `dist_exp` for the whole vector, so no input reaches it from the top |
+| hru | `occupancy[3]` stuck at 0 in the egress's busy flag | the hold rises at five tiles, so the FIFO holds at most seven by the specification's reasoning and never reaches eight; not proved |
+| hru | the descriptor queue's full flag at 6 instead of 4 | the ingress waits for a free buffer set, so by reasoning at most three descriptors are queued and the flag never rises; not proved |
+| hru | reset value of `dist_last` | the lanes read `dist_last` only with `dist_valid`, which is low in reset |
 
 ## Documents
 
