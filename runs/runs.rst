@@ -91,18 +91,18 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 6,110
      - 47.3%
    * - T3
-     - 93b4723
+     - 9e9f94f
      - ``hru``
      - placement
-     - T3_WNS
-     - T3_TNS
-     - T3_WNS1000
-     - T3_HOLD
+     - -31.2 ps
+     - -1,118.8 ps
+     - -71.2 ps
+     - -275.8 ps (before the tree)
      - not routed
      - not routed
-     - T3_CELLS
-     - T3_AREA
-     - T3_UTIL
+     - 44,776
+     - 6,113
+     - 47.3%
 
 L1: the first placed lane
 -------------------------
@@ -194,10 +194,32 @@ ripple of MAJ cells because it aimed at the full period with no wires:
    -> u_scale.gen_element[7].u_element.partial2[3][24]_reg/D   -73.2 slack (VIOLATED)
    u_xlane.capture_data[127]_reg -> u_xlane.pair_sum[0][42]_reg -57.5 slack (VIOLATED)
 
-The top is now mapped against 690 ps (T3). If that is not enough, the
-partial products get their own stage in the RTL.
+Repair ran against 1,040 ps and stopped once that clock was nearly met,
+though the RTL is sized for 1,000 ps. A first attempt at T3 set ABC's delay
+target to 690 ps, but the platform's speed script does not read the target,
+and the netlist came out unchanged, so that run was stopped before placement
+and the setting was dropped. T3 repairs against 1,000 ps instead. If that is
+not enough, the partial products get their own stage in the RTL.
 
-T3: the top mapped against 690 ps
----------------------------------
+T3: the top repaired against 1,000 ps
+-------------------------------------
 
-T3_TEXT
+The same netlist and floorplan as T2, with repair aimed at 1,000 ps. It
+gained 2 ps:
+
+::
+
+   clock_period_ps 1000  setup_wns_ps -71.2  setup_tns_ps -8160.6
+   clock_period_ps 1040  setup_wns_ps -31.2  setup_tns_ps -1118.8
+   cells 44776  cells_SL 4452 9.9%  utilization_pct 47.3
+   -71.2 u_scale.factor1[14]_reg -> u_scale.gen_element[7].u_element.partial2[3][24]_reg
+
+The path is structural, so repair cannot recover it: the factor register's
+fanout of about 180 loads costs 270 ps of buffering before the first gate,
+and the 22 x 4 bit product behind it is a 17-cell ripple. The top is 7.1% short
+of 1,000 ps, outside the 5% that the plan allows at placement, and it misses
+1,040 ps by 31 ps. The fix is in the RTL of ``hru_scale_element``: a register
+of the factor in each element, and the partial products' sum split over one
+more stage. The floorplan check passes on this database (39 rules, lane gaps
+1.73 um, 47.3% against a placed window of 40% to 52%). The shift mode was not
+timed at placement, and no hold repair was run.

@@ -10,38 +10,43 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![placed lane](runs/hru_lane_place.png)
+![placed top with its four lanes](runs/hru_place.png)
 
-The design is not signed off. It is placed at both levels on its designed
-floorplan at the real clock. Clock trees (lane only), routing, GDS and the
-full sign-off runs are the next work, listed in signoff/pending.
+The design is not signed off. Both levels are placed at full size on their
+designed floorplans at the real clock, and the lane also has its clock tree.
+The lane meets 1,000 ps with margin. The top misses 1,000 ps by 71 ps at
+placement (7.1%, where the plan allows 5%) and 1,040 ps by 31 ps, on the
+first stage of its scaling multipliers, which needs another pipeline step in
+the RTL. The top's clock tree, scan stitching, routing, GDS and the full
+sign-off runs are the next work, listed in signoff/pending.
 
 ## Targets and results
 
 Figures are from the runs in runs/runs.rst, at SS with 5% derates and 30 ps
 of setup uncertainty, before routing, so all timing is an estimate from
 placement or, for the lane, its clock tree. The throughput and the function
-checks come from `make ci` at commit 93b4723.
+checks come from `make ci` on a clean clone of commit 9e9f94f (9 min 45 s, 8 passed, 0 failed).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, 93b4723 |
-| core clock, first stepping | 1,040 ps | lane +167.2 ps placed, +32.5 ps after its tree; top T3_WNS placed | L2, T3 |
-| core clock, second stepping (ECO) | 1,000 ps, placed within 5% | lane +127.2 ps placed, +16.0 ps after its tree; top T3_WNS1000 placed | L2, T3 |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top T3_SLVT (placed) | L2, T3 |
-| utilization of the final database | lane 54%, top 52% | lane 49.9%, top T3_UTIL, both at placement | L2, T3 |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, `make ci`, 9e9f94f |
+| core clock, first stepping | 1,040 ps | lane +167.2 ps placed, +32.5 ps after its tree; top -31.2 ps placed | L2, T3 |
+| core clock, second stepping (ECO) | 1,000 ps, placed within 5% | lane +127.2 ps placed, +16.0 ps after its tree; top -71.2 ps placed | L2, T3 |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top 9.9% (placed) | L2, T3 |
+| utilization of the final database | lane 54%, top 52% | lane 49.9%, top 47.3%, both at placement | L2, T3 |
 | top outline | about 1.2:1, rectangles | 289.44 x 248.94 um, 1.16:1 | T2, T3 |
-| channels between lanes | at most 12 um | 2 um, no rows (floorplan check) | T3 |
+| channels between lanes | at most 12 um | 1.73 um, no rows (floorplan check) | T3 |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by the floorplan check; not routed | L2, T3 |
-| cells | lane about 24,000, top about 16,000 of its own | lane 26,344 synthesized, 25,556 placed; top 38,182 synthesized, T3_CELLS placed | L2, T3 |
+| cells | lane about 24,000, top about 16,000 of its own | lane 26,344 synthesized, 25,556 placed; top 38,182 synthesized, 44,776 placed | L2, T3 |
 | SRAMs | 36 | 36 (8 a lane, 4 at the top) | L2, T3 |
-| coverage | 90% of lines and branches | passes at both levels | `make ci`, 93b4723 |
-| mutants | 26 of 30 and 14 of 20 caught | passes at both levels, three survivors each (below) | `make ci`, 93b4723 |
+| coverage | 90% of lines and branches | passes at both levels | `make ci`, 9e9f94f |
+| mutants | 26 of 30 and 14 of 20 caught | passes at both levels, three survivors each (below) | `make ci`, 9e9f94f |
 | hold at SS and FF, static IR drop (3%), DRC, LVS, sign-off | SIGNOFF PASS at every level | not run | signoff/pending |
 
-The top is 2.4 times the planned cell count. The eight scaling elements, each a
-22 x 16 bit multiplier with normalization and rounding, are 19,800 cells of
-its 38,182, and the eight-tile egress FIFO 5,300. The design was neither
+The top is 2.4 times the planned cell count. In a synthesis of each unit alone,
+the eight scaling elements, each a 22 x 16 bit multiplier with normalization
+and rounding, came to about 19,800 cells and the eight-tile egress FIFO to
+about 5,300. The design was neither
 padded nor cut to meet the estimate; the north band is 25.4 um deep instead of
 about 12 um as a result.
 
