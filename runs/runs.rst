@@ -104,6 +104,20 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 6,113
      - 47.3%
 
+   * - T4
+     - this commit
+     - ``hru``
+     - placement
+     - +44.9 ps
+     - 0
+     - +4.9 ps
+     - -275.4 ps (before the tree)
+     - not routed
+     - not routed
+     - 42,195
+     - 6,344
+     - 42.9%
+
 L1: the first placed lane
 -------------------------
 
@@ -223,3 +237,31 @@ of the factor in each element, and the partial products' sum split over one
 more stage. The floorplan check passes on this database (39 rules, lane gaps
 1.73 um, 47.3% against a placed window of 40% to 52%). The shift mode was not
 timed at placement, and no hold repair was run.
+
+T4: a factor register in each scaling element
+---------------------------------------------
+
+Each ``hru_scale_element`` now registers its own copy of the factor, and the
+product is formed from eight 22 x 2 bit partial products, summed in three
+more stages, so the element is one stage longer. Flat synthesis merges equal
+registers, so the eight factor registers carry a keep attribute from the
+synthesis script. The netlist grew from 38,182 to 43,331 cells (5,751 um2),
+which is within the 1.5 times of the limits' 32,000 cells that sign-off
+allows. The floorplan script sized a slightly taller top from it:
+
+::
+
+   outline 289.440 x 255.420 um (1.13:1), band 31.9 um, west column 32.8 um
+   clock_period_ps 1040  setup_wns_ps 44.9  setup_tns_ps 0.0
+   clock_period_ps 1000  setup_wns_ps 4.9   setup_tns_ps 0.0
+   cells 42195  cells_SL 4 0.0%  utilization_pct 42.9
+   4.9 u_ingress.u_skid.read_pointer_reg -> u_mask_store.address[0][1]_reg
+
+The scaling paths are gone from the worst list, and repair needed no SLVT
+cells. The worst path now runs from the skid buffer's read pointer to the
+mask SRAMs' address registers in the west column. The lane views were the
+tree-stage views of L2 (rebuilt from the same commit's lane), so the paths
+into the lanes are estimates. Hold was not repaired at placement, and the
+shift mode was not timed. The bench's workload gave the same 1,859 cycles a
+vector with the longer pipeline, which adds latency and not cycles between
+vectors.

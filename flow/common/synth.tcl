@@ -33,6 +33,14 @@ foreach module {hru_sync* hru_reset_sync*} {
   setattr -set sync_first_stage 1 $module/w:stage1 %ci1 $module/t:\$*dff* %i
 }
 
+# duplicated registers
+# Each scaling element keeps its own factor register. Flat synthesis would
+# merge the eight copies into one, whose fanout of about 180 cost 270 ps of
+# buffering in front of the partial products.
+foreach module {hru_scale_element*} {
+  setattr -set keep 1 $module/w:factor1 %ci1 $module/t:\$*dff* %i
+}
+
 synth -top $top -flatten -noabc
 opt_clean -purge
 

@@ -18,10 +18,9 @@ module hru_scale (
   logic [3:0]  factor_exponent;
   logic [8:0]  offset;
 
-  logic [7:1]  valid;
-  logic [7:1]  last;
-  logic [15:0] factor1;
-  logic [8:0]  offset_stage [1:5];
+  logic [8:1]  valid;
+  logic [8:1]  last;
+  logic [8:0]  offset_stage [1:6];
 
   assign desc_m = tile_desc[13:12];
   assign desc_k = tile_desc[11:8];
@@ -74,15 +73,14 @@ module hru_scale (
       valid <= '0;
       last <= '0;
     end else begin
-      valid <= {valid[6:1], tile_valid};
-      last <= {last[6:1], tile_last};
+      valid <= {valid[7:1], tile_valid};
+      last <= {last[7:1], tile_last};
     end
   end
 
   always_ff @(posedge clk) begin
-    factor1 <= factor;
     offset_stage[1] <= offset;
-    for (int s = 2; s <= 5; s++) begin
+    for (int s = 2; s <= 6; s++) begin
       offset_stage[s] <= offset_stage[s - 1];
     end
   end
@@ -92,14 +90,14 @@ module hru_scale (
     hru_scale_element u_element (
       .clk    (clk),
       .sum    (tile_sums[e]),
-      .factor (factor1),
-      .offset (offset_stage[5]),
+      .factor (factor),
+      .offset (offset_stage[6]),
       .result (result_data[16 * e +: 16])
     );
   end
 
-  assign result_valid = valid[7];
-  assign result_last = last[7];
+  assign result_valid = valid[8];
+  assign result_last = last[8];
   assign busy = |valid;
 
 endmodule
