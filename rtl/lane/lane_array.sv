@@ -136,13 +136,14 @@ module lane_array #(
 
   // coefficient registers
   always_ff @(posedge clk) begin
-    term_last <= lookup_vector_end && (lookup_step == lookup_step_last);
     term_second <= lookup_step[0];
     term_rows <= lookup_rows;
     if (rst) begin
       term_valid <= 1'b0;
+      term_last <= 1'b0;
     end else begin
       term_valid <= lookup_valid;
+      term_last <= lookup_valid && lookup_vector_end && (lookup_step == lookup_step_last);
     end
   end
 
@@ -203,16 +204,18 @@ module lane_array #(
   end
 
   always_ff @(posedge clk) begin
-    reduce_last <= term_last;
     reduce_second <= term_second;
-    add_last <= reduce_last;
     add_second <= reduce_second;
     if (rst) begin
       reduce_valid <= 1'b0;
+      reduce_last <= 1'b0;
       add_valid <= 1'b0;
+      add_last <= 1'b0;
     end else begin
       reduce_valid <= term_valid;
+      reduce_last <= term_last;
       add_valid <= reduce_valid;
+      add_last <= reduce_last;
     end
   end
 
@@ -220,10 +223,11 @@ module lane_array #(
   if (SUMS == 2) begin : g_pair
     always_ff @(posedge clk) begin
       sum_data <= {result[1], result[0]};
-      sum_last <= add_last;
       if (rst) begin
         sum_valid <= 1'b0;
+        sum_last <= 1'b0;
       end else begin
+        sum_last <= add_last;
         sum_valid <= add_valid;
       end
     end
@@ -236,10 +240,11 @@ module lane_array #(
         even_sum <= result[0];
       end
       sum_data <= {result[0], even_sum};
-      sum_last <= add_last;
       if (rst) begin
         sum_valid <= 1'b0;
+        sum_last <= 1'b0;
       end else begin
+        sum_last <= add_last;
         sum_valid <= add_valid && add_second;
       end
     end
