@@ -73,7 +73,9 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=errors +seed=2 +flow=random",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,6 +97,7 @@ module hru_tb;
   // run state
 
   string test_name;
+  string flow_name;
   int unsigned seed;
   int unsigned random_state;
   logic [127:0] case_words [0:CASE_DEPTH-1];
@@ -966,6 +967,8 @@ module hru_tb;
       reset_ring_hook(tag);
     end else if (test_name == "reset_both") begin
       reset_both_hook(tag);
+    end else if (test_name == "random") begin
+      random_hook(tag, payload);
     end
   endtask
 
@@ -1065,6 +1068,7 @@ module hru_tb;
   endtask
 
   int race_index;
+  int reads_checked;
   logic [63:0] race_value;
   logic [1:0] race_status;
 
@@ -1305,6 +1309,93 @@ module hru_tb;
     end
   endtask
 
+  // random run
+
+  // VECTOR_COUNT is sampled at some cycle between the request and its answer,
+  // so it must lie between the counts seen at those two moments
+  task automatic checked_reads();
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [7:0] address;
+    int count_before;
+    while (!ring_abort) begin
+      address = 8'(random_below(8));
+      if (address == REG_STATUS || (address == REG_MASK_DATA3 && !mask_data3_known)) begin
+        address = REG_VECTOR_COUNT;
+      end
+      count_before = vector_count_model;
+      ring_access(RING_READ, address, 16'h0, status, data);
+      if (ring_abort) begin
+        break;
+      end
+      if (status != STATUS_DONE) begin
+        fail($sformatf("read of register %h while streaming: status %0d", address, status));
+      end else begin
+        case (address)
+          REG_ID: begin
+            if (data !== ID_VALUE) begin
+              fail($sformatf("ID read %h while streaming", data));
+            end
+          end
+          REG_MASK_ADDR: begin
+            if (data !== {6'd0, mask_addr_model}) begin
+              fail($sformatf("MASK_ADDR read %h while streaming, expected %h", data, mask_addr_model));
+            end
+          end
+          REG_VECTOR_COUNT: begin
+            if (int'(data) < count_before || int'(data) > vector_count_model) begin
+              fail($sformatf("VECTOR_COUNT read %0d while streaming, expected %0d to %0d", data, count_before,
+                             vector_count_model));
+            end
+          end
+          default: begin
+            if (data !== mask_data_model[address - REG_MASK_DATA0]) begin
+              fail($sformatf("MASK_DATA%0d read %h while streaming, expected %h", address - REG_MASK_DATA0, data,
+                             mask_data_model[address - REG_MASK_DATA0]));
+            end
+          end
+        endcase
+        reads_checked++;
+      end
+      repeat (random_below(4)) @(negedge ring_clk);
+    end
+    background_jobs--;
+  endtask
+
+  task automatic random_hook(input int tag, input logic [63:0] payload);
+    case (tag)
+      1: begin
+        // some beats into a record, or once the stream has run dry
+        while (!(drive_record >= 0 && drive_beat >= int'(payload[7:0]))
+               && !(drive_record < 0 && stream_queue.size() == 0)) begin
+          @(negedge clk);
+        end
+        repeat (int'(payload[15:8])) @(negedge clk);
+        $display("core reset with %0d vectors awaited, frame %s, in_ready %b, out_valid %b", expected.size(),
+                 frame_open ? "open" : "shut", in_ready, out_valid);
+        core_reset(4 + int'(payload[19:16]));
+      end
+      2: begin
+        ring_abort = 0;
+        background_jobs++;
+        fork
+          checked_reads();
+        join_none
+      end
+      3: begin
+        wait (stream_queue.size() == 0 && drive_record < 0);
+        ring_abort = 1;
+        wait (background_jobs == 0);
+        ring_abort = 0;
+        $display("%0d register reads checked while streaming", reads_checked);
+        if (reads_checked < 16) begin
+          fail("too few register reads while streaming");
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   // main sequence
 
   task automatic run_records();
@@ -1386,6 +1477,7 @@ module hru_tb;
     ring_abort = 0;
     background_jobs = 0;
     race_index = 0;
+    reads_checked = 0;
     race_match = 0;
     race_status = 0;
     for (int j = 0; j < 2; j++) begin
@@ -1418,7 +1510,9 @@ module hru_tb;
     slow_ring = test_name == "workload" || test_name == "reset_core" || test_name == "reset_ring"
                 || test_name == "reset_both";
     ring_period = slow_ring ? 10.0 : 2.1;
-    in_policy = test_name == "stalls" || test_name == "reset_ring" || test_name == "reset_both" ? 1 : 0;
+    void'($value$plusargs("flow=%s", flow_name));
+    in_policy = test_name == "stalls" || test_name == "reset_ring" || test_name == "reset_both"
+                || test_name == "random" || flow_name == "random" ? 1 : 0;
     out_policy = in_policy;
     $display("test %s seed %0d clk %.3f ns ring_clk %.3f ns", test_name, seed, clk_period, ring_period);
 

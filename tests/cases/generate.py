@@ -371,7 +371,75 @@ def reset_both():
     return case
 
 
-RUNS = [workload, sizes, mixed, stalls, errors, ring, reset_core, reset_ring, reset_both]
+STYLES = ["dense", "dense", "sparse", "plain", "overflow", "underflow", "extreme"]
+ILLEGAL_SIZES = [(code, k) for code in range(4) for k in range(16) if (code, k) not in LEGAL_SIZES]
+
+
+def random_size(rng, largest):
+    return rng.choice([(code, k) for code, k in LEGAL_SIZES if model.M_BY_CODE[code] << k <= largest])
+
+
+# a legal vector, an illegal header, a short or long vector, or a stray beat
+def random_record(case, slots):
+    rng = case.rng
+    pick = rng.random()
+    slot = rng.choice(slots)
+    largest = 4096 if slot == 0 else 1024
+    if pick < 0.6:
+        code, k = random_size(rng, largest)
+        case.vector(code, k, slot=slot, style=rng.choice(STYLES))
+    elif pick < 0.7:
+        code, k = rng.choice(ILLEGAL_SIZES)
+        case.vector(code, k, slot=slot, sent=rng.randint(1, 6))
+    elif pick < 0.8:
+        code, k = random_size(rng, largest)
+        beats = (model.M_BY_CODE[code] << k) // 8
+        if beats > 1:
+            case.vector(code, k, slot=slot, sent=rng.randint(1, beats - 1))
+    elif pick < 0.9:
+        code, k = random_size(rng, largest)
+        beats = (model.M_BY_CODE[code] << k) // 8
+        case.vector(code, k, slot=slot, sent=beats + rng.randint(1, 4))
+    else:
+        case.stray(last=rng.random() < 0.5)
+
+
+def random_mix():
+    case = Case("random", 10)
+    rng = case.rng
+    case.load_mask(0, 64)
+    case.load_mask(1, 16)
+    case.load_mask(2, 16)
+    case.phase()
+
+    # slot 3 is written while vectors on the other slots stream
+    for _ in range(12):
+        random_record(case, [0, 1, 2])
+    case.load_mask(3, 16)
+    for _ in range(12):
+        random_record(case, [0, 1, 2, 3])
+    case.phase()
+
+    # register reads while streaming
+    case.phase(2, drain=False)
+    for _ in range(30):
+        random_record(case, [0, 1, 2, 3])
+    case.phase(3, drain=False)
+    case.phase()
+
+    # core resets at generated moments, each after a few records
+    for _ in range(12):
+        for _ in range(rng.randint(2, 5)):
+            random_record(case, [0, 1, 2, 3])
+        delay = rng.randint(0, 40) | rng.choice([0, 0, 8, 40, 120, 250]) << 8 | rng.randint(0, 15) << 16
+        case.phase(1, drain=False, payload=delay)
+    for _ in range(4):
+        random_record(case, [0, 1, 2, 3])
+    case.phase()
+    return case
+
+
+RUNS = [workload, sizes, mixed, stalls, errors, ring, reset_core, reset_ring, reset_both, random_mix]
 
 
 def main():
