@@ -5,8 +5,8 @@ read_sdc constraints/hru_lane.func.sdc
 set_wire_parasitics
 set_flow_dont_use
 
-# The scan inputs are tied low until the chains are stitched, and that net
-# is replaced then, so it gets no buffer tree.
+# The scan inputs are tied low until the chains are stitched after global
+# placement, and that net is removed then, so it gets no buffer tree.
 set_dont_touch [get_nets scan_tie_low]
 
 # global placement
@@ -15,6 +15,9 @@ set_dont_touch [get_nets scan_tie_low]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left 1 -pad_right 1
+
+# scan chains, by location
+source scripts/flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # The scan enable is a constant in normal operation, so repair would leave

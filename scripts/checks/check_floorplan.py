@@ -345,14 +345,32 @@ def check_scan(report, level, block, targets, first_stage_file):
             stitched += 1
     report.rule("scan/enable", not off_enable, "%d scan flops whose SE is not driven from scan_en%s"
                 % (len(off_enable), (": " + " ".join(off_enable[:5])) if off_enable else ""))
-    if stitched == 0:
-        print("NOTE scan/chains: not stitched yet, every SI is tied low")
-    else:
-        heads = [term for term in block.getBTerms() if bus_base(term.getName())[0] == "scan_in"
-                 and term.getNet() is not None and len(list(term.getNet().getITerms())) > 0]
-        report.rule("scan/chains", len(heads) == targets["chains"] and stitched == len(scan_flops),
-                    "%d chains from scan_in, %d of %d flops stitched, expected %d chains"
-                    % (len(heads), stitched, len(scan_flops), targets["chains"]))
+    # a scan input that only feeds a lane carries that lane's chain
+    heads = [term for term in block.getBTerms() if bus_base(term.getName())[0] == "scan_in"
+             and term.getNet() is not None and feeds_scan_input(term.getNet())]
+    report.rule("scan/chains", len(heads) == targets["chains"] and stitched == len(scan_flops),
+                "%d chains from scan_in, %d of %d flops stitched, expected %d chains"
+                % (len(heads), stitched, len(scan_flops), targets["chains"]))
+
+
+def feeds_scan_input(net):
+    """Whether a net reaches a scan flop's SI through buffers only."""
+    seen = set()
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                return True
+            if master.startswith("BUF") and iterm.isInputSignal():
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    nets.append(output)
+    return False
 
 
 def driver_master(net):

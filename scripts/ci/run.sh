@@ -33,6 +33,10 @@ function_checks() {
 flow_checks() {
   step lane_flow make ci-flow THREADS=4
   step floorplan_bad_input tests/checks/floorplan_bad_input.sh
+  step scan_shift_bad_input tests/checks/scan_shift_bad_input.sh
+  step slvt_bad_input tests/checks/slvt_share_bad_input.sh build/hru_lane/3_global_place.odb
+  step utilization_bad_input tests/checks/utilization_bad_input.sh build/hru_lane/3_global_place.odb
+  step four_state_bad_input tests/checks/four_state_reset_bad_input.sh build/hru_lane/1_synth.v
   step lane_early signoff_step signoff/hru_lane.toml --early build/hru_lane/3_global_place.odb
   step top_synth make top-synth
   step top_early signoff_step signoff/hru.toml --early build/hru/1_synth.v
@@ -49,4 +53,4 @@ cat "$log_dir/function.out" "$log_dir/flow.out"
 passed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^PASS ')
 failed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^FAIL ')
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
