@@ -94,24 +94,57 @@ build/%/2_floorplan.odb: build/%/1_scan.odb flow/%/floorplan.tcl flow/%/setup.tc
 build/%/2_pdn.odb: build/%/2_floorplan.odb flow/%/pdn.tcl flow/%/setup.tcl flow/common/procs.tcl
 	$(call run_stage,$*,2_pdn,flow/$*/pdn.tcl)
 
-build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
 	$(call run_stage,$*,3_place,flow/$*/place.tcl)
 
-build/%/3_global_place.odb: build/%/2_pdn.odb flow/%/place.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/3_global_place.odb: build/%/2_pdn.odb flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
 	PLACE_STOP=global $(call run_stage,$*,3_global_place,flow/$*/place.tcl)
 
 build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
 	$(call run_stage,$*,4_cts,flow/$*/cts.tcl)
 
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/common/route.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc
+	$(call run_stage,$*,5_1_grt,flow/common/route.tcl)
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/common/detail_route.tcl flow/%/setup.tcl
+	$(call run_stage,$*,5_2_route,flow/common/detail_route.tcl)
+
+build/%/6_final.odb: build/%/5_2_route.odb flow/common/final.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+	$(call run_stage,$*,6_final,flow/common/final.tcl)
+
+build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
+
+# GDS
+# KLayout reads the DEF with the kit's LEFs and replaces each cell by its
+# GDS. The SRAMs have no layout in the kit and stay empty.
+PYTHON_EXE ?= /opt/eda/bin/python
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+build/hru/6_final.gds: BLOCK_LEFS := build/hru_lane/hru_lane.lef
+build/hru/6_final.gds: BLOCK_GDS := build/hru_lane/6_final.gds
+build/hru/6_final.gds: build/hru_lane/6_final.gds
+
+build/%/6_final.gds: build/%/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --lef-files $(KIT_LEFS) $(BLOCK_LEFS) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1
+
+build/%/6_final.png: build/%/6_final.odb scripts/flow/save_image.py
+	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/6_image.log 2>&1
+
 build/%/3_place.png: build/%/3_place.odb scripts/flow/save_image.py
 	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/3_image.log 2>&1
 
 # lane views for the top
-# The top is placed against the lane's latest database with a clock tree.
-# Until the lane is routed that is its tree stage, so the top's figures are
-# estimates. Views from a database without a tree carry the unbuffered clock
-# net's delay (2.7 ns) as the lane's clock latency.
-LANE_VIEW_SOURCE ?= 4_cts.odb
+# The top is built against the routed lane, with views written from its
+# final database and extracted wires, one corner a session. An earlier
+# stage can be named for a quick look at the top, with estimated figures.
+LANE_VIEW_SOURCE ?= 6_final.odb
 LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
 
 build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
@@ -126,7 +159,7 @@ build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flo
 build/hru/1_scan.odb: $(LANE_VIEWS)
 
 # targets
-.PHONY: lane-synth top-synth lane-views lane-place lane-cts top-place ci-flow early-dbs clean-lane clean-top ci
+.PHONY: flat-timing signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
 
 lane-synth: build/hru_lane/1_synth.v
 top-synth: build/hru/1_synth.v
@@ -134,7 +167,12 @@ top-synth: build/hru/1_synth.v
 lane-views: $(LANE_VIEWS)
 lane-place: build/hru_lane/3_place.odb build/hru_lane/3_place.png
 lane-cts: build/hru_lane/4_cts.odb
+lane-route: build/hru_lane/5_2_route.odb
+lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png
 top-place: build/hru/3_place.odb build/hru/3_place.png
+top-cts: build/hru/4_cts.odb
+top-route: build/hru/5_2_route.odb
+top-final: build/hru/6_final.gds build/hru/6_final.png
 
 # CI holds the lane through global placement to its floorplan and scan targets.
 ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py
@@ -148,6 +186,17 @@ clean-lane:
 	rm -rf build/hru_lane
 clean-top:
 	rm -rf build/hru
+
+# flat timing across both levels, from their final netlists and parasitics
+flat-timing: build/hru/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
+	REPORT_DIR=build/flat_timing $(OPENROAD) -exit -no_init scripts/checks/flat_timing.tcl
+
+# sign-off
+# Every level is built to GDS, the lane first, then signoff runs on each
+# level and the project's own checks follow. It takes hours and is not part
+# of CI.
+signoff:
+	scripts/signoff/run.sh
 
 # continuous integration
 # The function checks and the lane's flow run side by side; the script prints

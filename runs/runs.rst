@@ -105,7 +105,7 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 47.3%
 
    * - T4
-     - this commit
+     - 96aebe1
      - ``hru``
      - placement
      - +44.9 ps
@@ -117,6 +117,33 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 42,195
      - 6,344
      - 42.9%
+
+   * - L3
+     - see record
+     - ``hru_lane``
+     - routed, GDS, sign-off run
+     - +62.6 ps (sign-off, extracted)
+     - 0
+     - not timed
+     - +17.4 ps (sign-off, all corners)
+     - 0
+     - 0 (router), deck clean but for the stock classes
+     - 29,053
+     - 4,330
+     - 55.1%
+   * - T5
+     - see record
+     - ``hru``
+     - clock tree (trial)
+     - +3.8 ps
+     - 0
+     - -34.8 ps
+     - +20.0 ps
+     - not routed
+     - not routed
+     - 45,193
+     - 6,736
+     - 45.6%
 
 L1: the first placed lane
 -------------------------
@@ -265,3 +292,82 @@ into the lanes are estimates. Hold was not repaired at placement, and the
 shift mode was not timed. The bench's workload gave the same 1,859 cycles a
 vector with the longer pipeline, which adds latency and not cycles between
 vectors.
+
+L3: the lane routed, with its scan chains
+-----------------------------------------
+
+The lane was rebuilt from its RTL with the chains stitched after global
+placement and the reset added on the array's ``sum_last`` pipeline, then
+routed, filled and streamed to GDS (56 minutes on 8 threads, 36 of them in
+detailed routing). Stitching made the scan inputs real paths. Their hold
+checks stay active in operation, and across the gated and free branches of
+the tree they took 3,120 hold buffers at the clock-tree stage, against 261
+before, which raised the lane from 51.4% to 55.1%:
+
+::
+
+   scan chain  0 on clk       1113 flops   1849.1 um   (chains 1 to 3 alike)
+   global route: 0 overflow, 215,942 um; detailed route: 0 violations after 5 iterations
+   sign-off (hru_lane): setup_slack_ns=0.062553 hold_slack_ns=0.017357 power_mw=66.08 cell_area_um2=4278.5
+
+The first whole sign-off run failed only on items that are now fixed, and on
+one that stays open:
+
+* the scan ports had no port budget in the configuration (added, as at the
+  top);
+* the bench's own assertions in the top's RTL fired in the first cycle of a
+  gate-level run from a random state, before any reset had reached the top's
+  registers, so the bench now turns them on after the first resets;
+* 78 pins are over the 0.32 ns slew limit at SS (worst 0.347 ns), because
+  repair ran on estimated wires with no margin. This stays open until the
+  lane's next run.
+
+The lane's SRAM clock pins hang under the set clock gates with the registers
+of each set. At the tree stage they arrived at 331 to 353 ps, against a mean
+of 358 ps over the registers, so they are on the register tree. The own
+checks passed on the final database and netlist: SLVT 0.0% (1 of 29,053
+cells), utilization 55.1% against 54 +/- 3, four-state (``sum_valid``,
+``sum_last``, ``sum_done`` known for 2,000 cycles) and the shift of all four
+chains (1,177 bits each, 184 s).
+
+T5: the top's clock tree, three attempts
+----------------------------------------
+
+These ran on the T4 placement (no chains yet, lane views from L2's tree) to
+try the top's clock stage before the routed lane existed.
+
+The first build put the lanes and the read-side clock gate into one macro
+group. It balanced the lanes by their views' insertion delay against the
+gate's pin, and then delayed the free registers by a chain of 14 buffers to
+match the gate's 300 ps subtree. The lanes' registers came out 325 ps before
+the top's. The lanes and the mask SRAMs are now taken off the clock for the
+build and hung on the tree by script: each lane from the ancestor of its
+nearest leaf buffer that brings it closest to the mean register arrival, each
+SRAM from a buffer beside its nearest leaf buffer.
+
+The second build still showed -274 ps of setup on paths such as
+``mask_req_slot[1]_reg`` to ``desc_data[7]_reg``, with 812 ps of clock at the
+launch and 318 ps at the capture. Legalization had moved the tree's branch
+buffers by up to 130 um:
+
+::
+
+   MOVED clkbuf_2_1_0_clk_regs 130.485 um from (160.272,58.935) to (30.132,58.59)
+   MOVED clkbuf_0_clk_regs 96.585 um from (160.272,128.865) to (160.272,225.45)
+
+The builder had taken the 1.73 um gaps between the lanes, which hold no
+rows, for channels. One hard blockage over the row of lanes during the build
+keeps the tree in the band and the west column. With it:
+
+::
+
+   mean register arrival 416.9 ps
+   u_lane0 clocked from clknet_4_9_0_clk_regs, arrival 402.4 ps against 416.9
+   u_lane1 clocked from clknet_4_12_0_clk_regs, arrival 368.4 ps against 416.9
+   before repair: setup_wns_ps -25.5 (1,040 ps)
+   after repair:  setup_wns_ps 3.8 (1,040 ps), -34.8 (1,000 ps), hold_wns_ps 20.0
+
+The lanes' arrivals include their own insertion delay from the views, and the
+tap a level further down the tree was later than the mean, so they stay 15
+to 50 ps early. Hold at the ring clock's 300 ps uncertainty and the new
+buffers took the top from 42,195 to 45,193 cells.

@@ -1428,6 +1428,9 @@ module hru_tb;
 
   initial begin
     bit slow_ring;
+    // The design's own assertions hold only once a reset has reached its
+    // registers, which a gate-level run from a random state lacks at first.
+    $assertoff(0, dut);
     $timeformat(-9, 3, " ns", 0);
     clk = 0;
     ring_clk = 0;
@@ -1547,6 +1550,7 @@ module hru_tb;
       end
     join_none
     both_resets();
+    $asserton(0, dut);
     repeat (2) @(negedge ring_clk);
     expect_read(REG_ID, ID_VALUE);
     check_registers();

@@ -15,3 +15,8 @@ set utilization_target 54.0
 
 # placement
 set placement_density 0.62
+
+# routing
+# Flat timing reads hold inside a block a few picoseconds worse than the
+# block alone, so hold is repaired with a margin.
+set hold_margin 10

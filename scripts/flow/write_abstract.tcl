@@ -18,5 +18,10 @@ read_sdc constraints/hru_lane.func.sdc
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 set_wire_parasitics
-estimate_parasitics -placement
+if {$source_stage eq "6_final.odb"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name hru_lane_$corner [build_path hru_lane_$corner.lib]

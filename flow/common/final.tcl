@@ -1,0 +1,34 @@
+source flow/$::env(LEVEL)/setup.tcl
+load_stage 5_2_route.odb
+
+# fill
+# Filler and decap cells take the empty sites. Their only metal is the M1
+# rails, so the routed wires are not disturbed.
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+save_stage 6_final.odb
+
+write_def [build_path 6_final.def]
+# the netlist leaves out taps, fill and decap, which have no function
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [build_path 6_final.v]
+
+# timing with extracted wires, one corner at a time
+read_kit_libs
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [build_path 6_final.spef]
+report_timing_summary [report_path final_timing.txt]
+report_cells [report_path final_cells.txt]
+report_clock_skew > [report_path final_skew.txt]

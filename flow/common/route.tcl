@@ -1,0 +1,51 @@
+source flow/$::env(LEVEL)/setup.tcl
+load_stage 4_cts.odb
+read_kit_libs
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_flow_dont_use
+
+# global route
+# Clock nets stay on M4 and above, where the SRAM pins are, to keep their
+# resistance low. The stock 0.25 adjustment leaves room for the detailed
+# router on every layer.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [report_path grt_congestion.rpt]
+estimate_parasitics -global_routing
+report_timing_summary [report_path grt_timing.txt]
+
+# repair with routed wires
+# Hold is repaired with a margin at both corners, because the detailed
+# router and extraction still move the fast corner by a few picoseconds.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# scan shift hold
+# Shift is repaired for hold alone. Its scan paths are short wires between
+# neighbouring flops, often across gated and free branches of the tree, so
+# they are the shortest paths of the design. The test clock's setup has ten
+# times the period.
+read_sdc constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_timing_summary [report_path grt_shift_timing.txt]
+repair_timing -hold -hold_margin $hold_margin
+unset clk_period
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path grt_congestion_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_timing_summary [report_path grt_repaired_timing.txt]
+report_cells [report_path grt_cells.txt]
+save_stage 5_1_grt.odb
