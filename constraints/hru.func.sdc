@@ -29,3 +29,11 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# scan ports in operation
+# With scan_en held low every scan flop takes its D input, so nothing on
+# scan_in reaches a register, and scan_out is sampled only by the tester in
+# shift. The chains through the lanes cross the whole block, so these paths
+# would otherwise be timed against the core clock for no function.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -511,6 +511,15 @@ Modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
 clocks at 10 ns, both at 1). Paths are sized for 1.000 ns, because the ECO may
 not change the netlist function.
 
+Each level has one tree for ``clk``, built on M5 wires from BUFx12f, BUFx8 and
+BUFx4 cells, with the read-side clock gates as branch points, and the ring
+clock has a tree of its own. The SRAMs are on the register tree. In a lane
+they hang under the clock gate of their set. At the top each mask SRAM is
+driven by a buffer beside the nearest leaf buffer of the free clock. Each
+lane's clock pin is driven from the tree net that brings the lane's registers
+closest to the mean arrival at the top's registers, counting the insertion
+delay that the lane's timing view gives.
+
 Budgets at the ports of a lane follow from registering both sides: 50% of the
 period on each side. The global hold runs from the hold register at the top
 to the lanes' clock-gate enables in one cycle. Of the period less setup
@@ -531,3 +540,23 @@ Every flop but the synchronizers' first stages is a scan flop. Each lane has
 four chains and the top four core chains and one ring chain, 21 in all, none
 crossing a clock domain or a level. Clock gates pass the clock when
 ``scan_en`` is high.
+
+Chains are stitched by location after global placement. Each chain takes a
+vertical stripe with an equal share of its domain's flops, and runs down one
+half of the stripe and back up the other, so that both ends lie at its ports.
+The scan flop has only an inverting output, so a chain of an odd number of
+flops inverts its data.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ports
+     - chain
+   * - lane ``scan_in[i]``, ``scan_out[i]`` (i = 0 to 3)
+     - chain i of the lane, on ``clk``
+   * - top ``scan_in[4l + i]``, ``scan_out[4l + i]`` (l, i = 0 to 3)
+     - chain i of lane l
+   * - top ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
+     - the top's four core chains, on ``clk``
+   * - top ``scan_in[20]``, ``scan_out[20]``
+     - the ring chain, on ``ring_clk``

@@ -119,7 +119,7 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 42.9%
 
    * - L3
-     - see record
+     - 3bc2d40
      - ``hru_lane``
      - routed, GDS, sign-off run
      - +62.6 ps (sign-off, extracted)
@@ -132,7 +132,7 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 4,330
      - 55.1%
    * - T5
-     - see record
+     - 3bc2d40
      - ``hru``
      - clock tree (trial)
      - +3.8 ps
