@@ -137,6 +137,9 @@ build/%/6_final.gds: build/%/6_final.def
 build/%/6_final.png: build/%/6_final.odb scripts/flow/save_image.py
 	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/6_image.log 2>&1
 
+build/%/6_final_layout.png: build/%/6_final.gds scripts/flow/gds_image.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/$*/logs/6_layout_image.log 2>&1
+
 build/%/3_place.png: build/%/3_place.odb scripts/flow/save_image.py
 	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/3_image.log 2>&1
 
@@ -168,11 +171,11 @@ lane-views: $(LANE_VIEWS)
 lane-place: build/hru_lane/3_place.odb build/hru_lane/3_place.png
 lane-cts: build/hru_lane/4_cts.odb
 lane-route: build/hru_lane/5_2_route.odb
-lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png
+lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png build/hru_lane/6_final_layout.png
 top-place: build/hru/3_place.odb build/hru/3_place.png
 top-cts: build/hru/4_cts.odb
 top-route: build/hru/5_2_route.odb
-top-final: build/hru/6_final.gds build/hru/6_final.png
+top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png
 
 # CI holds the lane through global placement to its floorplan and scan targets.
 ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py

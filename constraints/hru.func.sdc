@@ -37,3 +37,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # would otherwise be timed against the core clock for no function.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# scan inputs of the flops in operation
+# With scan_en held low no flop takes its SI input, so the SI pins carry no
+# timing requirement in operation. Shift times them. Their hold repair in
+# operation, at the ring clock's 300 ps uncertainty, had put delay cells
+# into functional paths that share the driver.
+set_false_path -to [get_pins -hierarchical */SI]

@@ -12,3 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] hru_lane.common.sdc]
+
+# scan inputs of the flops in operation
+# With scan_en held low no flop takes its SI input, so the SI pins carry no
+# timing requirement in operation. Shift times them, and timed in operation
+# as well they took 3,120 hold buffers.
+set_false_path -to [get_pins -hierarchical */SI]

@@ -1,5 +1,6 @@
 include = "signoff/hru.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/hru/1_synth.v"
