@@ -40,7 +40,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # scan inputs of the flops in operation
 # With scan_en held low no flop takes its SI input, so the SI pins carry no
-# timing requirement in operation. Shift times them. Their hold repair in
-# operation, at the ring clock's 300 ps uncertainty, had put delay cells
-# into functional paths that share the driver.
-set_false_path -to [get_pins -hierarchical */SI]
+# timing requirement in operation. Shift times them. The synthesized netlist
+# has no scan flops yet, so there the exception is left out.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}

@@ -15,6 +15,9 @@ source [file join [file dirname [info script]] hru_lane.common.sdc]
 
 # scan inputs of the flops in operation
 # With scan_en held low no flop takes its SI input, so the SI pins carry no
-# timing requirement in operation. Shift times them, and timed in operation
-# as well they took 3,120 hold buffers.
-set_false_path -to [get_pins -hierarchical */SI]
+# timing requirement in operation. Shift times them. The synthesized netlist
+# has no scan flops yet, so there the exception is left out.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}
