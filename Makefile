@@ -192,7 +192,7 @@ clean-top:
 
 # flat timing across both levels, from their final netlists and parasitics
 flat-timing: build/hru/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
-	REPORT_DIR=build/flat_timing $(OPENROAD) -exit -no_init scripts/checks/flat_timing.tcl
+	REPORT_DIR=build/flat_timing sta -no_init -exit scripts/checks/flat_timing.tcl
 
 # sign-off
 # Every level is built to GDS, the lane first, then signoff runs on each

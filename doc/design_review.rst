@@ -70,22 +70,22 @@ rows R from the second. A run marked not yet run is still open.
      - With 10 um channels the top could not reach 52% utilization.
      - serious
      - The lanes abut with gaps of at most 2 um and no rows, the band is about 12 um deep, and outlines follow the measured cell area.
-     - the floorplan check in CI, the utilization in the placed run records
+     - the floorplan check in CI, and the utilization check on each level's final database
    * - B2
      - In the one-cycle conflict loop the source lane's share was below its fixed delays and nothing was left for skew.
      - serious
      - The loop is gone. The global hold runs from one register at the top to the lanes' clock-gate enables, split 40% top, 55% lane and 5% skew and OCV.
-     - the lane's ``hold`` input delay in its constraints, the flat timing report (not yet run)
+     - the lane's ``hold`` input delay in its constraints, and the global hold paths in the flat timing check
    * - B3
      - Pipelining to within 5% of 1,040 ps left the ECO about 40 ps to find on every repaired path, beyond the 4% instance limit.
      - serious
      - RTL is pipelined until placed SS timing is within 5% of 1,000 ps, and the base keeps at most 28% SLVT.
-     - the placed timing reports at 1,000 ps and the SLVT count in the run records
+     - the placed timing reports at 1,000 ps in the run records, and the SLVT check on each level's final database
    * - B4
      - Hold repair with the ring clock's 300 ps uncertainty needs about 1,000 delay cells that the estimate lacked, and the platform bars the HB cells.
      - minor
      - The flow allows HB1xp67 to HB4xp67 for hold repair, and the top's estimate carries about 2,500 hold cells.
-     - the hold-cell count of the top's first routed run (not yet run)
+     - the hold-cell count in the record of the top's first routed run
    * - R1
      - After the last beat of a 28 × 512 vector, 63 beats of results stay in the butterfly, whose delay lines advance only on beats. Two short vectors then need the first vector's set, which cannot be freed, and the unit hangs.
      - serious

@@ -145,6 +145,33 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 6,736
      - 45.6%
 
+   * - L4
+     - 373ba36
+     - ``hru_lane``
+     - routed, GDS, sign-off run
+     - +63.3 ps (sign-off, extracted)
+     - 0
+     - not timed
+     - +17.1 ps (sign-off, all corners)
+     - 0
+     - 0 (router), deck clean but for the stock classes
+     - 29,062
+     - 4,333
+     - 55.1%
+   * - T6
+     - 373ba36
+     - ``hru``
+     - routed, GDS, sign-off run
+     - TOP_SETUP
+     - TOP_TNS
+     - not timed
+     - TOP_HOLD
+     - 0
+     - 0 (router)
+     - 49,013
+     - 7,138
+     - 48.3%
+
 L1: the first placed lane
 -------------------------
 
@@ -371,3 +398,34 @@ The lanes' arrivals include their own insertion delay from the views, and the
 tap a level further down the tree was later than the mean, so they stay 15
 to 50 ps early. Hold at the ring clock's 300 ps uncertainty and the new
 buffers took the top from 42,195 to 45,193 cells.
+
+L4: the lane with slew repaired at a margin
+-------------------------------------------
+
+The lane was routed again from its clock-tree database of L3 with slew and
+capacitance repaired at a 20% margin at global route (64 minutes on 6
+threads). The margin found only 8 slew violations on the estimated wires, but
+that was enough: sign-off's extracted slews are now within the limit at every
+corner.
+
+::
+
+   [INFO RSZ-0034] Found 8 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 6 nets.
+   detailed route: 0 violations; sign-off: setup_slack_ns=0.063283 hold_slack_ns=0.017109 power_mw=66.081
+
+The first sign-off run on it (with ``--record``, which wrote the lane's rows
+of runs/signoff.csv) passed 26 checks and failed only because the pending row
+for slew no longer matched a failure. With that row removed the lane has no
+open item. The DRC deck ran on 36 of the die's 161 windows, its default, and
+17,856 markers in 13 rules that stock blocks break too are not judged. LVS
+on ASAP7 traces metal and vias to the cells' pins, and extracts no devices.
+The SRAMs have no layout in the kit and are taken as their LEF pins.
+
+The own checks passed on the final database and netlist: SLVT 0.0%,
+utilization 55.1%, four-state and the shift of all four chains.
+
+The lane's views were written again from this database, one corner a
+session. The first attempt at the fast view failed because the constraints
+file was being edited while it was read, so the three views were written
+afresh by hand with the flow's script.

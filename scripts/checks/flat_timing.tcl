@@ -18,8 +18,6 @@ foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef] {
 file mkdir $report_dir
 
 # libraries, one corner each
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-suppress_message STA 1140
 set corners {slow fast}
 define_corners {*}$corners
 foreach corner $corners variable {SS_LIBS FF_LIBS} {
