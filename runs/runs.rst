@@ -162,10 +162,10 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 373ba36
      - ``hru``
      - routed, GDS, sign-off run
-     - TOP_SETUP
-     - TOP_TNS
+     - -133.3 ps (sign-off, extracted)
+     - -6,365 ps
      - not timed
-     - TOP_HOLD
+     - func met; shift -294 ps (sign-off)
      - 0
      - 0 (router)
      - 49,013
@@ -417,7 +417,10 @@ corner.
 The first sign-off run on it (with ``--record``, which wrote the lane's rows
 of runs/signoff.csv) passed 26 checks and failed only because the pending row
 for slew no longer matched a failure. With that row removed the lane has no
-open item. The DRC deck ran on 36 of the die's 161 windows, its default, and
+open item, and the next whole run gave SIGNOFF PASS (28 passed, 18
+minutes): setup +63.3 ps at SS and +213.6 ps at TT in operation, hold
++17.1 ps (shift, FF), static drop 0.57% (3.96 mV) against the lane's 1%,
+66.1 mW at the workload, of which 53.8 mW is the SRAMs' 4 mW each. The DRC deck ran on 36 of the die's 161 windows, its default, and
 17,856 markers in 13 rules that stock blocks break too are not judged. LVS
 on ASAP7 traces metal and vias to the cells' pins, and extracts no devices.
 The SRAMs have no layout in the kit and are taken as their LEF pins.
@@ -429,3 +432,49 @@ The lane's views were written again from this database, one corner a
 session. The first attempt at the fast view failed because the constraints
 file was being edited while it was read, so the three views were written
 afresh by hand with the flow's script.
+
+T6: the top routed against the routed lane
+------------------------------------------
+
+The top was rebuilt against the views of L3 with its chains stitched and the
+clock stage of T5 (105 minutes on 8 threads, 56 of them in detailed
+routing). The lane's GDS of L4 was merged into it.
+
+::
+
+   placement:   setup_wns_ps -50.9 (1,040 ps), -70.9 (1,000 ps), worst scan_in[14] -> u_lane3
+   clock tree:  mean register arrival 414.7 ps, setup_wns_ps -20.6, hold_wns_ps -119.6
+   global route: 0 overflow, 392,957 um; detailed route: 0 violations
+   cells 49,013 (104 SLVT, 0.21%), 5,742 hold cells, 1,017 clock buffers, utilization 48.3%
+
+The placed misses were the scan paths from the west edge to the far lanes,
+timed against the core clock in operation, where nothing reads them. The
+constraints now declare the scan ports false in operation. Hold repair in
+operation then treated every scan input at the ring clock's 300 ps
+uncertainty as real, and put delay cells on drivers that the ring node's
+scan inputs share with functional paths. That left the worst sign-off miss,
+on the crossing from the ring request registers into the mask store:
+
+::
+
+   fail setup/func/SS: -0.13328 ns, req_addr[1]_reg/QN to mask_req_data[46]_reg/D; 88 of 7824 endpoints miss
+   req_addr[1]_reg/QN 88.8 -> hold10556 129.1 -> hold4903 123.5 -> hold10557 121.2 -> hold9850 147.2 ...
+
+The scan inputs are now false in operation at both levels as well, which the
+specification proves from the scan flop's function, so the next clock-tree
+stage will not repair them. The design's hold at 300 ps is met in operation.
+The 4.9 ps of T4 at 1,000 ps was not held through the tree, and no timing
+at 1,000 ps was taken after routing.
+
+The sign-off run failed also on the crossings, for want of entries in the
+configuration. The ring handshake's schemes (synchronizers for the toggles,
+qualified data on both sides, the two reset synchronizers) were added, and a
+run of that check alone passed on this database. Its other misses are listed
+in signoff/pending: slew on 7 pins, the port skew of one egress register and
+the clock slew of the ring reset synchronizer, the shift mode's ring paths,
+and the lane's LEF, which was written again after the top was built. The own
+flat timing check shows the lanes' registers 210 ps after the top's (604 ps
+against 395 ps mean), so the tap search, which read the lane's pin arrival
+from its view with estimated wires, is off by that much once both levels are
+extracted. B4's estimate of about 2,500 hold cells compares with 5,742 here,
+most of them for the ring clock's uncertainty and the scan inputs.

@@ -10,62 +10,102 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![placed top with its four lanes](runs/hru_place.png)
+![routed top with its four lanes](runs/hru_final.png)
 
-The design is not signed off. Both levels are placed at full size on their
-designed floorplans at the real clock, and the lane also has its clock tree.
-The lane meets 1,000 ps with margin. The top misses 1,000 ps by 71 ps at
-placement (7.1%, where the plan allows 5%) and 1,040 ps by 31 ps, on the
-first stage of its scaling multipliers, which needs another pipeline step in
-the RTL. The top's clock tree, scan stitching, routing, GDS and the full
-sign-off runs are the next work, listed in signoff/pending.
+The design is not signed off. Both levels are routed to GDS at full size on their designed floorplans,
+and each has a whole `signoff` run in both modes at SS, TT and FF. The lane
+gives SIGNOFF PASS at 1,040 ps (run L4). The top misses 1,040 ps by 133 ps on
+88 endpoints of one clock crossing, where hold repair of the scan inputs put
+delay cells on shared drivers, and its shift mode misses on the ring node's
+paths. Those misses and the rest are listed in signoff/pending, and are the
+next work. The timing ECO to 1,000 ps has not been started.
 
 ## Targets and results
 
-Figures are from the runs in runs/runs.rst, at SS with 5% derates and 30 ps
-of setup uncertainty, before routing, so all timing is an estimate from
-placement or, for the lane, its clock tree. The throughput and the function
-checks come from `make ci` on a clean clone of commit 9e9f94f (9 min 45 s, 8 passed, 0 failed).
+Figures are at SS with 5% derates and 30 ps of setup uncertainty. Sign-off
+figures come from `signoff run` on the routed databases, with parasitics that
+it extracts itself. Paths through the SRAMs rest on their typical-only model
+and are estimates. Each run is recorded in runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, `make ci`, 9e9f94f |
-| core clock, first stepping | 1,040 ps | lane +167.2 ps placed, +32.5 ps after its tree; top -31.2 ps placed | L2, T3 |
-| core clock, second stepping (ECO) | 1,000 ps, placed within 5% | lane +127.2 ps placed, +16.0 ps after its tree; top -71.2 ps placed | L2, T3 |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top 9.9% (placed) | L2, T3 |
-| utilization of the final database | lane 54%, top 52% | lane 49.9%, top 47.3%, both at placement | L2, T3 |
-| top outline | about 1.2:1, rectangles | 289.44 x 248.94 um, 1.16:1 | T2, T3 |
-| channels between lanes | at most 12 um | 1.73 um, no rows (floorplan check) | T3 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | set in the flow and held by the floorplan check; not routed | L2, T3 |
-| cells | lane about 24,000, top about 16,000 of its own | lane 26,344 synthesized, 25,556 placed; top 38,182 synthesized, 44,776 placed | L2, T3 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L2, T3 |
-| coverage | 90% of lines and branches | passes at both levels | `make ci`, 9e9f94f |
-| mutants | 26 of 30 and 14 of 20 caught | passes at both levels, three survivors each (below) | `make ci`, 9e9f94f |
-| hold at SS and FF, static IR drop (3%), DRC, LVS, sign-off | SIGNOFF PASS at every level | not run | signoff/pending |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +63.3 ps, hold +17.1 ps, every mode and corner; top: setup -133 ps (88 endpoints of the ring-to-core crossing), hold met in operation, shift misses on the ring paths | L4, T6 |
+| core clock, second stepping | 1,000 ps, placed within 5% | lane +125.0 ps placed; top +4.9 ps placed (T4), -34.8 ps after a trial tree (T5); not taken after routing | L3, T4, T5 |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top 0.21%, all levels 0.07% | L4, T6 |
+| utilization of the final database | lane 54%, top 52% | lane 55.1%, top 48.3% (outside the 3-point band) | L4, T6 |
+| outlines | rectangles, top about 1.2:1 | lane 62.64 x 220.86 um, top 289.44 x 255.42 um (1.13:1) | L4, T6 |
+| channels between lanes | at most 12 um | 1.73 um, no rows | T6 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L4, T6 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top TOP_IR | L4, T6 |
+| DRC and LVS | no class of error beyond a stock block's | lane passes; top TOP_DECKS | L4, T6 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 29,062 final; top 43,331 synthesized and 49,013 final; 165,261 in all | L4, T6 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L4, T6 |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
+| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci` |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top open (signoff/pending) | L4, T6 |
 
-The top is 2.4 times the planned cell count. In a synthesis of each unit alone,
-the eight scaling elements, each a 22 x 16 bit multiplier with normalization
-and rounding, came to about 19,800 cells and the eight-tile egress FIFO to
-about 5,300. The design was neither
-padded nor cut to meet the estimate; the north band is 25.4 um deep instead of
-about 12 um as a result.
+The top is 2.7 times the planned cell count of its own logic. In a synthesis
+of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
+with normalization and rounding, came to about 19,800 cells before their
+extra pipeline stage, and the eight-tile egress FIFO to about 5,300. The
+design was neither padded nor cut to meet the estimate, and the north band is
+31.9 um deep instead of about 12 um as a result.
 
-Surviving mutants, each listed with the reason no test reaches it:
+## RTL freeze
+
+The RTL is frozen at commit 9520000. From then on a change to rtl/ needs a
+reason from a report, a review or a failing test, given in its commit
+message. The two changes of the last round before the freeze were the
+scaling element's extra stage (placed timing of the top, run T4) and the
+reset of the lane's `sum_last` pipeline (the four-state check).
+
+## Verification
+
+The self-checking testbench tb/hru_tb.sv runs twelve cases on the RTL of both
+levels against the bit-exact model in model/, in 8.5 s of simulation. The
+lane is tested where it stands, as `dut.u_lane0` to `u_lane3`.
+
+| item | result | run |
+|---|---|---|
+| throughput, back-to-back 14,336-element vectors | 1,859 cycles a vector (limit 1,912) | bench workload |
+| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage` |
+| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants` |
+| gate-level bench, synthesized and final lane netlist | 24 of 24 | lane sign-off run, L4 |
+
+Surviving mutants, each with the reason no test reaches it:
 
 | level | mutant | reason |
 |---|---|---|
-| hru_lane | `u_array.loading[174]` inverted (lane_array) | not explained yet: the full-scale case added for it still passes; open |
-| hru_lane | one bit of the `lane_matrix` table | not traced to its (m, r) entry yet; open |
+| hru_lane | `u_array.loading[174]` inverted (lane_array) | equivalent: the register holds its value through a mux that reads the inverted output, so the stored bit flips every cycle while row 10 is not written, and the only reader samples it an even number of cycles after the write for every R that uses row 10 (R = 12 to 28, `pairs` odd); not proved by a tool |
+| hru_lane | bit 32 of `lane_matrix` entry 227 | the entry is m = 28 with r = 2, which needs k = 11, a header that the ingress rejects; only a lane-level bench driving `dist_k` = 11 could reach it |
 | hru_lane | the lane's descriptor taken on every beat, not only the first | the top holds `dist_exp` for the whole vector, so no input reaches it from the top |
 | hru | `occupancy[3]` stuck at 0 in the egress's busy flag | the hold rises at five tiles, so the FIFO holds at most seven by the specification's reasoning and never reaches eight; not proved |
 | hru | the descriptor queue's full flag at 6 instead of 4 | the ingress waits for a free buffer set, so by reasoning at most three descriptors are queued and the flag never rises; not proved |
 | hru | reset value of `dist_last` | the lanes read `dist_last` only with `dist_valid`, which is low in reset |
 
+Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
+`default` of the ingress's state case (no state reaches it).
+
+## Own checks
+
+`signoff` does not measure these, so the project has short scripts of its
+own, each with a test under tests/checks that shows it failing on a bad
+input (the tests run in CI).
+
+| check | script | lane | top |
+|---|---|---|---|
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops | OWN_SCAN_TOP |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes | passes |
+| SLVT share, at most 28% at the base | scripts/checks/slvt_share.py | passes, 0.0% | passes, 0.21% (0.07% over all levels) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 55.1% | fails, 48.3% against 49% to 55% |
+| flat timing across both levels, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | fails: the crossing paths of the top, output hold against the mean arrival over all levels, and the lanes' registers 210 ps after the top's |
+
 ## Documents
 
 | document | contents |
 |---|---|
-| doc/specification.rst | function and number formats to the bit, lane shapes, bank mapping and its proof, floorplan, clocking, budgets |
+| doc/specification.rst | function and number formats to the bit, lane shapes, bank mapping and its proof, floorplan, clocking, scan chains, budgets |
 | doc/interface.rst | ports, stream protocols, tile mapping, register ring, registers, resets, requests that meet |
 | doc/design_review.rst | the faults found in the plan, their fixes and the tests that cover them |
 | runs/runs.rst | the table of runs and a record of each run that decided something |
@@ -76,27 +116,30 @@ Surviving mutants, each listed with the reason no test reaches it:
 |---|---|
 | rtl/common, rtl/lane, rtl/top | SystemVerilog, one module a file; SRAMs, clock gates and synchronizers behind `hru_sram_256x64`, `hru_clock_gate`, `hru_sync`, `hru_reset_sync` |
 | model | bit-exact reference model |
-| tb, tests/cases | the self-checking top-level testbench and its cases, generated by tests/cases/generate.py |
+| tb, tests/cases | the self-checking top-level testbench and its cases, generated by tests/cases/generate.py; the four-state benches and an SRAM model for them |
 | constraints | SDC by level and mode (`func`, `shift`) |
-| flow | the Tcl flow: setup, floorplan, power grid, placement and clock tree per level |
-| scripts | scan replacement, abstract views, the floorplan check, CI |
+| flow | the Tcl flow: setup, floorplan, power grid, placement and clock tree per level; routing and the final stage shared |
+| scripts | scan replacement and stitching, abstract views, the own checks, CI and sign-off drivers |
 | signoff | sign-off configurations, the locked limits and the pending list |
-| runs | run records, report excerpts and layout pictures |
+| runs | run records, the sign-off figures (runs/signoff.csv, written by `signoff run --record`) and layout pictures |
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, Verilator, Python 3 with
-NumPy, jq and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
-Sign-off is the installed command `signoff`, which the project needs and does
-not contain; only its SIGNOFF PASS counts as signed off.
+The flow needs Yosys (with read_slang), OpenROAD, KLayout with its Python
+module, Icarus Verilog, Verilator, Python 3 with NumPy, jq and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the
+installed command `signoff`, which the project needs and does not contain;
+only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check (and that check on a bad input), `signoff run --early` on both levels |
-| `make lane-place`, `make lane-cts` | the lane to placement and to its clock tree |
-| `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
-| `make top-place` | the top to placement, against the lane's views |
+| `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
+| `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
+| `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the lane and the top, then the own checks; hours, outside CI |
 
-Runs pin their thread count with `THREADS` (default 4).
+Runs pin their thread count with `THREADS` (default 4). A stage is rebuilt
+when a file it reads is newer, and synthesis replaces its netlist only when
+the content changed.
