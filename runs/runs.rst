@@ -478,3 +478,14 @@ against 395 ps mean), so the tap search, which read the lane's pin arrival
 from its view with estimated wires, is off by that much once both levels are
 extracted. B4's estimate of about 2,500 hold cells compares with 5,742 here,
 most of them for the ring clock's uncertainty and the scan inputs.
+
+The whole run took 58 minutes, most of it the DRC deck (151 of the die's 754
+windows, 131,576 markers in 17 rules that stock blocks break too and are not
+judged). Every check but those in signoff/pending passed, LVS and the
+gate-level bench among them.
+
+The top's IR check passed at 0.78% on VDD and 0.72% on VSS, but its power
+list gives each lane 0 mW: the lane's own run was being written again in the
+same minutes, so the top's run found no lane power to take. The figure leaves
+out the lanes' 4 x 66.1 mW and is not counted as a result until the top's
+next run.

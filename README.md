@@ -37,8 +37,8 @@ and are estimates. Each run is recorded in runs/runs.rst.
 | outlines | rectangles, top about 1.2:1 | lane 62.64 x 220.86 um, top 289.44 x 255.42 um (1.13:1) | L4, T6 |
 | channels between lanes | at most 12 um | 1.73 um, no rows | T6 |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L4, T6 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top TOP_IR | L4, T6 |
-| DRC and LVS | no class of error beyond a stock block's | lane passes; top TOP_DECKS | L4, T6 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top 0.78% on VDD, but with the lanes taken at 0 mW, so not yet judged | L4, T6 |
+| DRC and LVS | no class of error beyond a stock block's | both pass; the deck ran on its default share of windows (lane 36 of 161, top 151 of 754), and markers in rules that stock blocks break too are not judged; LVS traces metal to the cells' pins with no device extraction | L4, T6 |
 | cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 29,062 final; top 43,331 synthesized and 49,013 final; 165,261 in all | L4, T6 |
 | SRAMs | 36 | 36 (8 a lane, 4 at the top) | L4, T6 |
 | coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
@@ -95,7 +95,7 @@ input (the tests run in CI).
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops | OWN_SCAN_TOP |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (simulation 36 min) |
 | four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes | passes |
 | SLVT share, at most 28% at the base | scripts/checks/slvt_share.py | passes, 0.0% | passes, 0.21% (0.07% over all levels) |
 | utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 55.1% | fails, 48.3% against 49% to 55% |
