@@ -49,6 +49,17 @@ design_files = $(shell jq -r '.files[]' $(1))
 LANE_RTL = $(call design_files,designs/hru_lane.json)
 TOP_RTL = $(call design_files,design.json)
 
+# source stamps
+# Stages depend on the content of their sources, not on their dates. Each
+# source has a checksum under build/stamps that is rewritten only when the
+# content changes, so a fresh checkout reruns nothing that is current.
+source_stamps = $(patsubst %,build/stamps/%.sha256,$(1))
+
+build/stamps/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis
 # The adder map is left out and ABC runs on its own after the generic passes,
 # mapping for delay. DFFHQx4 has no scan twin, so it is never used.
@@ -71,10 +82,10 @@ define synthesize
 	@touch $@
 endef
 
-build/hru_lane/1_synth.stamp: $(LANE_RTL) designs/hru_lane.json flow/common/synth.tcl $(SYNTH_LIBS)
+build/hru_lane/1_synth.stamp: $(call source_stamps,$(LANE_RTL) designs/hru_lane.json flow/common/synth.tcl) $(SYNTH_LIBS)
 	$(call synthesize,hru_lane,$(LANE_RTL),)
 
-build/hru/1_synth.stamp: $(TOP_RTL) design.json flow/common/synth.tcl $(SYNTH_LIBS)
+build/hru/1_synth.stamp: $(call source_stamps,$(TOP_RTL) design.json flow/common/synth.tcl) $(SYNTH_LIBS)
 	$(call synthesize,hru,$(TOP_RTL),hru_lane)
 
 build/%/1_synth.v: build/%/1_synth.stamp ;
@@ -85,31 +96,34 @@ build/%/1_synth.v: build/%/1_synth.stamp ;
 run_stage = LEVEL=$(1) $(OPENROAD) -exit -no_init \
   -log build/$(1)/logs/$(2).log $(3)
 
-build/%/1_scan.odb: build/%/1_synth.v scripts/flow/scan_replace.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc $(SS_LIBS) $(FF_LIBS)
+build/%/1_scan.odb: build/%/1_synth.v $(SS_LIBS) $(FF_LIBS) $(call source_stamps,scripts/flow/scan_replace.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,1_scan,scripts/flow/scan_replace.tcl)
 
-build/%/2_floorplan.odb: build/%/1_scan.odb flow/%/floorplan.tcl flow/%/setup.tcl flow/common/procs.tcl
+build/%/2_floorplan.odb: build/%/1_scan.odb $(call source_stamps,flow/%/floorplan.tcl flow/%/setup.tcl flow/common/procs.tcl)
 	$(call run_stage,$*,2_floorplan,flow/$*/floorplan.tcl)
 
-build/%/2_pdn.odb: build/%/2_floorplan.odb flow/%/pdn.tcl flow/%/setup.tcl flow/common/procs.tcl
+build/%/2_pdn.odb: build/%/2_floorplan.odb $(call source_stamps,flow/%/pdn.tcl flow/%/setup.tcl flow/common/procs.tcl)
 	$(call run_stage,$*,2_pdn,flow/$*/pdn.tcl)
 
-build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/3_place.odb: build/%/2_pdn.odb $(call source_stamps,flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,3_place,flow/$*/place.tcl)
 
-build/%/3_global_place.odb: build/%/2_pdn.odb flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/3_global_place.odb: build/%/2_pdn.odb $(call source_stamps,flow/%/place.tcl scripts/flow/scan_stitch.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	PLACE_STOP=global $(call run_stage,$*,3_global_place,flow/$*/place.tcl)
 
-build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/4_cts.odb: build/%/3_place.odb $(call source_stamps,flow/%/cts.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,4_cts,flow/$*/cts.tcl)
 
-build/%/5_1_grt.odb: build/%/4_cts.odb flow/common/route.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.shift.sdc constraints/%.common.sdc
+build/%/5_1_shift.odb: build/%/4_cts.odb $(call source_stamps,flow/common/route_shift.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.shift.sdc constraints/%.common.sdc)
+	$(call run_stage,$*,5_1_shift,flow/common/route_shift.tcl)
+
+build/%/5_1_grt.odb: build/%/5_1_shift.odb $(call source_stamps,flow/common/route.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,5_1_grt,flow/common/route.tcl)
 
-build/%/5_2_route.odb: build/%/5_1_grt.odb flow/common/detail_route.tcl flow/%/setup.tcl
+build/%/5_2_route.odb: build/%/5_1_grt.odb $(call source_stamps,flow/common/detail_route.tcl flow/%/setup.tcl)
 	$(call run_stage,$*,5_2_route,flow/common/detail_route.tcl)
 
-build/%/6_final.odb: build/%/5_2_route.odb flow/common/final.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc
+build/%/6_final.odb: build/%/5_2_route.odb $(call source_stamps,flow/common/final.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,6_final,flow/common/final.tcl)
 
 build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
@@ -126,21 +140,26 @@ build/hru/6_final.gds: BLOCK_LEFS := build/hru_lane/hru_lane.lef
 build/hru/6_final.gds: BLOCK_GDS := build/hru_lane/6_final.gds
 build/hru/6_final.gds: build/hru_lane/6_final.gds
 
-build/%/6_final.gds: build/%/6_final.def
+# level, DEF, GDS
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output build/$*/klayout.lyt --lef-files $(KIT_LEFS) $(BLOCK_LEFS) --reference-dir build/$*
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$< \
-	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1
+	  --output $(dir $(2))klayout.lyt --lef-files $(KIT_LEFS) $(BLOCK_LEFS) --reference-dir $(dir $(2))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2) \
+	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$(3) \
+	  -rd tech_file=$(dir $(2))klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(basename $(3))_gds.log 2>&1
+endef
 
-build/%/6_final.png: build/%/6_final.odb scripts/flow/save_image.py
+build/%/6_final.gds: build/%/6_final.def
+	$(call stream_gds,$*,$<,$@)
+
+build/%/6_final.png: build/%/6_final.odb $(call source_stamps,scripts/flow/save_image.py)
 	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/6_image.log 2>&1
 
-build/%/6_final_layout.png: build/%/6_final.gds scripts/flow/gds_image.py
+build/%/6_final_layout.png: build/%/6_final.gds $(call source_stamps,scripts/flow/gds_image.py)
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/$*/logs/6_layout_image.log 2>&1
 
-build/%/3_place.png: build/%/3_place.odb scripts/flow/save_image.py
+build/%/3_place.png: build/%/3_place.odb $(call source_stamps,scripts/flow/save_image.py)
 	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/$*/logs/3_image.log 2>&1
 
 # lane views for the top
@@ -150,19 +169,60 @@ build/%/3_place.png: build/%/3_place.odb scripts/flow/save_image.py
 LANE_VIEW_SOURCE ?= 6_final.odb
 LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
 
-build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=slow $(call run_stage,hru_lane,views_slow,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(TT_LIBS) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=typical $(call run_stage,hru_lane,views_typical,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc
+build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=fast $(call run_stage,hru_lane,views_fast,scripts/flow/write_abstract.tcl)
 
 build/hru/1_scan.odb: $(LANE_VIEWS)
 
+# second stepping
+# The timing ECO to 1,000 ps starts from each level's signed-off database
+# and writes its own database, views and GDS under eco/.
+build/%/eco/7_eco.odb: build/%/6_final.odb $(call source_stamps,eco/timing_1000.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
+	@mkdir -p build/$*/eco
+	$(call run_stage,$*,7_eco,eco/timing_1000.tcl)
+
+build/hru/eco/7_eco.odb: build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib
+
+build/%/eco/7_eco.def build/%/eco/7_eco.v build/%/eco/7_eco.spef: build/%/eco/7_eco.odb ;
+
+build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib &: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru_lane,eco_views_slow,scripts/flow/write_abstract.tcl)
+
+build/hru_lane/eco/hru_lane_typical.lib: build/hru_lane/eco/7_eco.odb $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=typical $(call run_stage,hru_lane,eco_views_typical,scripts/flow/write_abstract.tcl)
+
+build/hru_lane/eco/hru_lane_fast.lib: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=fast $(call run_stage,hru_lane,eco_views_fast,scripts/flow/write_abstract.tcl)
+
+build/hru/eco/7_eco.gds: BLOCK_LEFS := build/hru_lane/eco/hru_lane.lef
+build/hru/eco/7_eco.gds: BLOCK_GDS := build/hru_lane/eco/7_eco.gds
+build/hru/eco/7_eco.gds: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef
+
+build/%/eco/7_eco.gds: build/%/eco/7_eco.def
+	$(call stream_gds,$*,$<,$@)
+
+build/%/eco/7_eco_layout.png: build/%/eco/7_eco.gds $(call source_stamps,scripts/flow/gds_image.py)
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/$*/logs/7_layout_image.log 2>&1
+
+# The ECO's configurations read the design with the core clock at 1,000 ps,
+# which the bench then runs.
+build/hru_lane/eco/design_1000.json: designs/hru_lane.json
+build/hru/eco/design_1000.json: design.json
+build/%/eco/design_1000.json:
+	@mkdir -p $(@D)
+	jq '(.clocks[] | select(.port == "clk")) |= (.period_ns = 1.0 | .target_ns = 1.0)' $< > $@
+
+lane-eco: build/hru_lane/eco/design_1000.json build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco_layout.png
+top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_eco_layout.png
+
 # targets
-.PHONY: flat-timing signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
+.PHONY: lane-eco top-eco flat-timing flat-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
 
 lane-synth: build/hru_lane/1_synth.v
 top-synth: build/hru/1_synth.v
@@ -192,7 +252,18 @@ clean-top:
 
 # flat timing across both levels, from their final netlists and parasitics
 flat-timing: build/hru/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
-	REPORT_DIR=build/flat_timing sta -no_init -exit scripts/checks/flat_timing.tcl
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode REPORT_DIR=build/flat_timing sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
+	done
+
+# the same at 1,000 ps, from both levels' ECO netlists and parasitics
+flat-timing-eco: build/hru/eco/7_eco.odb build/hru_lane/eco/7_eco.odb scripts/checks/flat_timing.tcl
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode CLK_PERIOD=1000 REPORT_DIR=build/flat_timing_eco \
+	    TOP_NETLIST=build/hru/eco/7_eco.v TOP_SPEF=build/hru/eco/7_eco.spef \
+	    LANE_NETLIST=build/hru_lane/eco/7_eco.v LANE_SPEF=build/hru_lane/eco/7_eco.spef \
+	    sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
+	done
 
 # sign-off
 # Every level is built to GDS, the lane first, then signoff runs on each

@@ -18,9 +18,7 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] hru.common.sdc]
 
 # resets
-# In test the reset pins bypass their synchronizers and drive every register
-# of their domain, so they are timed like data.
-set_input_delay {*}$core_outside -max [expr {0.50 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# The shift procedure holds both resets released. In test the reset pins
+# bypass their synchronizers, so a reset would reach the ring outputs, which
+# it clears, in the same cycle.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]

@@ -527,6 +527,25 @@ uncertainty (1,010 ps at 1,040 ps), 40% (404 ps) is the top's, 55% (556 ps)
 the lane's and 5% is kept for skew between lane clock pins and for OCV. The
 lane's ``hold`` input delay is therefore 45% of that, 455 ps.
 
+Second stepping
+---------------
+
+The second stepping runs ``clk`` at 1,000 ps. It is a timing ECO on each
+level's signed-off database of the first stepping, in which the netlist
+function, floorplan, pins, macros, power grid and clock tree stay as they
+are. Each round is a script (``eco/timing_1000.tcl``) that reads the routed
+database and its extracted wires at the new period and swaps cells on
+failing paths for a faster threshold-voltage flavour of the same function.
+The flavours of a cell share its outline and pins, so placement and routing
+stand and only the GDS is written again. The script fails when a round has
+touched more than 4% of the level's instances.
+
+The lanes are taken first, and the top's round reads the lanes' new timing
+views. Each level's ECO has its own sign-off configuration with the same
+limits, the core clock at 1,000 ps, a ``[frozen]`` table against the
+database of the first stepping and a goal of at most 4% of the instances
+touched. The SLVT share stays within 32% at every level.
+
 Power
 -----
 
@@ -556,6 +575,13 @@ flop's next state depends on its ``SI`` input, and ``scan_in`` reaches
 nothing else. ``scan_out`` is driven by the last flop of a chain and is read
 only by the tester, in shift. The ``shift`` mode times all of these paths at
 the test clock.
+
+The shift procedure holds ``rst_n`` and ``ring_rst_n`` released. With
+``test_mode`` at 1 the reset pins bypass their synchronizers, and the ring
+reset clears ``ring_out_valid`` and ``ring_out_data`` through gates, so a
+reset pulse during shift would reach those ports in the same cycle. The scan
+flops take ``SI`` whatever their reset, so holding the resets changes nothing
+that is shifted.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -3,11 +3,12 @@ Runs
 
 Every run below is at full size, at SS (0.63 V, 100 C) with the
 constraints' 5% derates and 30 ps setup uncertainty, on 8 threads (4 for
-the first two). Placement figures use estimated wire parasitics and ideal
-clocks unless the stage is the clock tree. Figures that rest on the SRAM's
-typical-only model carry its 10% derate and are estimates. No run has been
-routed yet, so the overflow and DRC columns are empty. Utilization is the
-specification's: standard cells and taps over the core less SRAMs and lanes.
+the first two, 7 for L6 from its shift stage on). Placement figures use
+estimated wire parasitics and ideal clocks unless the stage is the clock
+tree. Figures that rest on the SRAM's typical-only model carry its 10%
+derate and are estimates. Runs before L3 were not routed, so their overflow
+and DRC columns are empty. Utilization is the specification's: standard
+cells and taps over the core less SRAMs and lanes.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,32 @@ specification's: standard cells and taps over the core less SRAMs and lanes.
      - 49,013
      - 7,138
      - 48.3%
+   * - L5
+     - this commit, shift stage without free ``scan_en``
+     - ``hru_lane``
+     - routed, GDS, sign-off run, failed
+     - +68.5 ps (sign-off, extracted)
+     - 0
+     - not timed
+     - func +17.0 ps; shift -48.6 ps at SS, -30.8 ps at FF (sign-off)
+     - 0
+     - 0
+     - 26,245
+     - 3,989
+     - 51.4%
+   * - L6
+     - this commit
+     - ``hru_lane``
+     - routed, GDS, SIGNOFF PASS
+     - +79.9 ps (sign-off, extracted)
+     - 0
+     - +57.6 ps (ECO script, extracted)
+     - +1.9 ps (sign-off, shift FF)
+     - 0
+     - 0
+     - 26,966
+     - 4,042
+     - 51.4%
 
 L1: the first placed lane
 -------------------------
@@ -489,3 +516,70 @@ list gives each lane 0 mW: the lane's own run was being written again in the
 same minutes, so the top's run found no lane power to take. The figure leaves
 out the lanes' 4 x 66.1 mW and is not counted as a result until the top's
 next run.
+
+L5: the lane with each mode repaired in a session of its own
+------------------------------------------------------------
+
+L4 was built before the scan inputs became false in operation, so its
+database did not follow from the committed constraints. The lane was built
+again from its scan netlist with the flow of this run:
+
+- The shift mode is repaired before operation, in a stage of its own
+  (``5_1_shift``). OpenSTA adds each SDC that it reads to those already
+  loaded, so the route stage of L4 and T6 had timed shift with the
+  operational exceptions still in place: the scan ports' false paths hid
+  their hold, and the ring reset's one-period bound gave the -9,979 ps of
+  T6's shift report. Reading the shift constraints after the operational
+  ones now stops with an error from the port-budget helper, which is how it
+  was found.
+- Each scan input that misses hold first gets a delay cell of its own, so
+  that hold repair in shift never delays a functional path through the same
+  driver (65 inputs in this lane).
+
+::
+
+   sign-off (SIGNOFF FAIL): setup func SS +68.5 ps, hold func FF +17.0 ps
+   fail hold/shift/FF: -0.03079 ns, scan_in[3] to u_array.loading[358]_reg/SI; 333 of 9499 endpoints miss
+   cells 26,245 placed, 3,989 um2, utilization 51.4%, 0 router violations, 0 DRC
+
+Every check but slack and record passed. The shift misses are inputs of
+registers behind the read-side clock gates. With ``scan_en`` held at 1, OpenSTA
+passes no rising edge through a gate whose test enable is held, so the
+flow's shift stage left those registers untimed and repaired none of their
+scan inputs, while sign-off times them. The shift stage now leaves
+``scan_en`` free, which times both inputs of every flop (L6). The record
+check failed on the cell area (3,989 against 4,281 um2) and the hold
+figure, which L6 records again.
+
+L6: the lane with its shift stage timing the gated registers
+------------------------------------------------------------
+
+L6 is L5 from its clock-tree database on, with ``scan_en`` left free in the
+shift stage. The stage now sees the scan inputs behind the read-side clock
+gates:
+
+::
+
+   5_1_shift: hold_wns_ps -74.6 (placement wires), 555 scan inputs given a delay cell of their own
+              238 hold buffers, hold_wns_ps +10.0 (global-route wires)
+   sign-off (SIGNOFF PASS): setup func SS +79.9 ps, hold func FF +18.2 ps, hold shift FF +1.9 ps
+   cells 26,966 placed, 4,042 um2, utilization 51.4%, power 66.0 mW, IR drop 0.57%, 0 DRC
+
+Every check passed, and the run was recorded (runs/signoff.csv). The shift
+hold at FF keeps 1.9 ps of the flow's 10 ps margin, because the flow times
+the fast corner with the slow corner's extraction. The flow's own timing
+reports are more hopeful than sign-off's in two ways that the ECO script
+showed. They read the constraints before the wires are estimated, so the
+port budgets count from a mean clock arrival about 100 ps early (the lane's
+final report gave +157.9 ps at 1,040 ps where sign-off gave +79.9), and they
+leave out the clock-gating checks on the gates' enables, which sign-off
+enables. The ECO script reads the constraints after the extracted wires and
+enables the checks; the flow's stages are left as they are in this run,
+since changing them rebuilds both levels.
+
+The long-hop delay chains of the top's shift stage (T8) were added to the
+shared stage script after L6 was built. They act only on scan inputs that
+miss hold by more than 100 ps, and the lane's worst is 79 ps, so the lane's
+shift stage performs the same steps; a second build of that stage with the
+new script gave the same figures (hold -74.6, 555 inputs, 238 buffers,
++10.0 ps).

@@ -1,5 +1,5 @@
 source flow/$::env(LEVEL)/setup.tcl
-load_stage 4_cts.odb
+load_stage 5_1_shift.odb
 read_kit_libs
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -27,20 +27,6 @@ report_timing_summary [report_path grt_timing.txt]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-
-# scan shift hold
-# Shift is repaired for hold alone. Its scan paths are short wires between
-# neighbouring flops, often across gated and free branches of the tree, so
-# they are the shortest paths of the design. The test clock's setup has ten
-# times the period.
-read_sdc constraints/$level.shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_timing_summary [report_path grt_shift_timing.txt]
-repair_timing -hold -hold_margin $hold_margin
-unset clk_period
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 detailed_placement

@@ -40,6 +40,67 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# A new buffer beside a clock sink takes the sink off its net and drives it
+# alone. The caller connects its input.
+proc clock_buffer {master name sink_iterm x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  if {[$sink_iterm getNet] ne "NULL"} {
+    $sink_iterm disconnect
+  }
+  $sink_iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc nearest_leaf {leaves x y} {
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# distant sinks
+# The sparse ring clock's leaves can take a register far from the rest of
+# their cluster. The ring reset synchronizer sits by its pin, about 70 um
+# from its leaf, and that wire broke the clock slew limit. Each register
+# over 30 um from its leaf gets a buffer of its own beside it, driven from
+# the leaf's input, so it stays at the leaf's level of the tree.
+set far_limit [ord::microns_to_dbu 30.0]
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isSequential]} continue
+    lassign [$sink getLocation] sink_x sink_y
+    if {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) <= $far_limit} continue
+    set name near_[string map {. _ [ _ ] _} [plain_name $sink]]
+    set buffer [clock_buffer [$inst getMaster] $name $iterm $sink_x [expr {$sink_y + 540}]]
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    puts [format "%s clocked by a buffer of its own beside it, %.1f um from %s" [plain_name $sink] \
+      [ord::dbu_to_microns [expr {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)}]] [$inst getName]]
+    incr far_sinks
+  }
+}
+puts "distant clock sinks: $far_sinks"
+
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
 # free clock, driven from the same net, so it is clocked at the level of the
 # registers around it. Joining the leaf net itself would load it with a long
@@ -85,25 +146,10 @@ foreach inst $masks {
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best_distance $distance
-      set best $leaf
-    }
-  }
+  lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
   set name [string map {. _ [ _ ] _} [plain_name $inst]]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_${name}]
-  set net [odb::dbNet_create $block clknet_${name}]
-  $net setSigType CLOCK
+  set buffer [clock_buffer [$best getMaster] $name [$inst findITerm clk] [expr {$pin_x + 2000}] $pin_y]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation [expr {$pin_x + 2000}] [expr {$pin_y}]
-  $buffer setPlacementStatus PLACED
   puts [format "%s clocked beside %s, %.1f um away" [plain_name $inst] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
@@ -111,8 +157,9 @@ global_connect
 
 # Each lane gets a buffer driven from the tree net, among the nearest leaf
 # buffer's ancestors, that brings the lane's registers closest to the mean
-# arrival at the top's registers. The lane's view gives its pin arrival with
-# its own insertion delay included.
+# arrival at the top's registers. The arrival at the lane's clock pin leaves
+# out the lane's own tree, which its view gives as the clock tree path, so
+# the pin is aimed that much earlier.
 proc mean_register_arrival {} {
   set total 0.0
   set count 0
@@ -138,30 +185,28 @@ proc tree_ancestors {inst} {
   return $nets
 }
 
-set target [mean_register_arrival]
-puts [format "mean register arrival %.1f ps" $target]
+proc lane_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "no clock tree path in $lib"
+  }
+  return $insertion
+}
+
+set mean_arrival [mean_register_arrival]
+set insertion [lane_insertion [dict get $block_libs slow]]
+set target [expr {$mean_arrival - $insertion}]
+puts [format "mean register arrival %.1f ps, lane insertion %.1f ps" $mean_arrival $insertion]
 foreach lane $lanes {
   set pin_box [[$lane findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best_distance $distance
-      set best $leaf
-    }
-  }
+  set best [lindex [nearest_leaf $leaves $pin_x $pin_y] 0]
   set name [plain_name $lane]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$lane findITerm clk] connect $net
-  $buffer setLocation $pin_x [expr {$pin_y + 3000}]
-  $buffer setPlacementStatus PLACED
+  set buffer [clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name [$lane findITerm clk] \
+    $pin_x [expr {$pin_y + 3000}]]
 
   # the ancestors run from the leaf towards the root, so arrival falls
   set chosen {}
@@ -183,6 +228,67 @@ foreach lane $lanes {
   [$buffer findITerm A] connect $chosen
   puts [format "%s clocked from %s, arrival %.1f ps against %.1f" $name [$chosen getName] $chosen_arrival $target]
 }
+
+# port registers
+# A register on a port path must be clocked within 5% of the period of the
+# mean arrival. Each one that the tree clocks more than 30 ps late gets a
+# buffer of its own, driven from the ancestor of its leaf whose arrival,
+# plus the leaf's own delay, comes closest to the mean.
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [get_property [get_pins [plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set mean_arrival [mean_register_arrival]
+set data_inputs [get_ports {in_valid in_data[*] in_first in_last in_hdr[*] out_ready}]
+set data_outputs [get_ports {in_ready out_valid out_data[*] out_addr[*] out_last}]
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {[get_property $pin is_port]} continue
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+set retapped 0
+foreach cell_name [lsort -unique $port_registers] {
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [get_pins $cell_name/CLK]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival - $mean_arrival <= 30.0} continue
+  set iterm [$inst findITerm CLK]
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set leaf_delay [expr {$arrival - [net_arrival [[$leaf findITerm A] getNet]]}]
+  set chosen {}
+  set chosen_error {}
+  foreach tap [tree_ancestors $leaf] {
+    set predicted [expr {[net_arrival $tap] + $leaf_delay}]
+    set error [expr {abs($predicted - $mean_arrival)}]
+    if {$chosen_error eq {} || $error < $chosen_error} {
+      set chosen $tap
+      set chosen_error $error
+      set chosen_arrival $predicted
+    }
+  }
+  set name port_[string map {. _ [ _ ] _} $cell_name]
+  lassign [$inst getLocation] x y
+  set buffer [clock_buffer [$leaf getMaster] $name $iterm $x [expr {$y + 540}]]
+  [$buffer findITerm A] connect $chosen
+  puts [format "%s clocked from %s, about %.1f ps against %.1f (was %.1f)" $cell_name \
+    [$chosen getName] $chosen_arrival $mean_arrival $arrival]
+  incr retapped
+}
+puts "port registers given a buffer of their own: $retapped"
+
 detailed_placement
 odb::dbBlockage_destroy $lane_blockage
 

@@ -37,9 +37,11 @@ if {[llength $masks] != 4 || [llength [macro_instances]] != 8} {
 
 # area
 # The top's own cells are grown for the clock tree, timing repair and about
-# 2,500 hold cells, which come later. The first placed run grew them by 10%
-# and landed at 42% with a growth of 1.35.
-set growth 1.18
+# 2,500 hold cells, which come later. The first routed top grew them by 10%
+# with 5,742 hold cells, most of them on the lanes' inputs because the lanes'
+# registers were clocked 210 ps late, and landed at 48.3% with a growth of
+# 1.18. With the lanes balanced against the top, 1.06 aims at the target.
+set growth 1.06
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

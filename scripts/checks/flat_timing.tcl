@@ -3,6 +3,7 @@ set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/hr
 set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "build/hru_lane/6_final.v"}]
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "build/hru_lane/6_final.spef"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flat_timing"}]
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 proc fail {message} {
@@ -42,77 +43,73 @@ foreach lane $lanes {
   read_spef -path $lane $lane_spef
 }
 
+# One mode a session, because OpenSTA adds a second SDC to the first.
 set results {}
-foreach mode {func shift} {
-  unset -nocomplain clk_period
-  set ::clock_tree_built 1
-  read_sdc constraints/hru.$mode.sdc
-  set_propagated_clock [all_clocks]
-
-  foreach corner $corners {
-    set setup [sta::worst_slack -max -corner $corner]
-    set hold [sta::worst_slack -min -corner $corner]
-    set tns [sta::total_negative_slack -max -corner $corner]
-    lappend results [list $mode $corner $setup $hold $tns]
-    report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 \
-      > $report_dir/${mode}_${corner}_setup.txt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 \
-      > $report_dir/${mode}_${corner}_hold.txt
-  }
-}
-
-# global hold
-# The path from the hold register at the top to the clock gates of every
-# lane, in operation at the slow corner.
-unset -nocomplain clk_period
-read_sdc constraints/hru.func.sdc
+set ::clock_tree_built 1
+read_sdc constraints/hru.$mode.sdc
 set_propagated_clock [all_clocks]
-set hold_file $report_dir/global_hold.txt
-set out [open $hold_file w]
-close $out
-foreach lane $lanes {
-  set pins [get_pins -quiet $lane/hold]
-  if {$pins eq ""} {
-    fail "no pin $lane/hold"
-  }
-  report_checks -path_delay max -corner slow -through $pins -digits 1 >> $hold_file
-  report_checks -path_delay min -corner fast -through $pins -digits 1 >> $hold_file
+foreach corner $corners {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  set tns [sta::total_negative_slack -max -corner $corner]
+  lappend results [list $mode $corner $setup $hold $tns]
+  report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 \
+    > $report_dir/${mode}_${corner}_setup.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 \
+    > $report_dir/${mode}_${corner}_hold.txt
 }
 
-# clock arrival at the registers of every level
-# Registers are the cells with a clock pin that are not clock gates.
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-  set clocks [get_property $pin clocks]
-  if {$clocks eq ""} continue
-  set name [get_full_name $pin]
-  set level [expr {[regexp {^(u_lane[0-3])/} $name -> lane] ? $lane : "top"}]
-  dict lappend arrivals "$level [get_full_name [lindex $clocks 0]]" [get_property $pin arrival_max_rise]
-}
-set clock_file $report_dir/clock_arrival.txt
-set out [open $clock_file w]
-puts $out [format "%-8s %-9s %7s %9s %9s %9s %9s" level clock pins min_ps mean_ps max_ps skew_ps]
-dict for {key values} $arrivals {
-  lassign $key level clock
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
+if {$mode eq "func"} {
+  # global hold
+  # The path from the hold register at the top to the clock gates of every
+  # lane, in operation at the slow corner.
+  set hold_file $report_dir/global_hold.txt
+  set out [open $hold_file w]
+  close $out
+  foreach lane $lanes {
+    set pins [get_pins -quiet $lane/hold]
+    if {$pins eq ""} {
+      fail "no pin $lane/hold"
+    }
+    report_checks -path_delay max -corner slow -through $pins -digits 1 >> $hold_file
+    report_checks -path_delay min -corner fast -through $pins -digits 1 >> $hold_file
   }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  puts $out [format "%-8s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $level $clock [llength $values] \
-    $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
-}
-close $out
-if {![dict size $arrivals]} {
-  fail "no register clock pins found"
+
+  # clock arrival at the registers of every level
+  # Registers are the cells with a clock pin that are not clock gates.
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    set clocks [get_property $pin clocks]
+    if {$clocks eq ""} continue
+    set name [get_full_name $pin]
+    set level [expr {[regexp {^(u_lane[0-3])/} $name -> lane] ? $lane : "top"}]
+    dict lappend arrivals "$level [get_full_name [lindex $clocks 0]]" [get_property $pin arrival_max_rise]
+  }
+  set clock_file $report_dir/clock_arrival.txt
+  set out [open $clock_file w]
+  puts $out [format "%-8s %-9s %7s %9s %9s %9s %9s" level clock pins min_ps mean_ps max_ps skew_ps]
+  dict for {key values} $arrivals {
+    lassign $key level clock
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $out [format "%-8s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $level $clock [llength $values] \
+      $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+  }
+  close $out
+  if {![dict size $arrivals]} {
+    fail "no register clock pins found"
+  }
 }
 
 # summary
 set failed 0
-set out [open $report_dir/summary.txt w]
+set out [open $report_dir/summary_$mode.txt w]
 foreach result $results {
   lassign $result mode corner setup hold tns
   set line [format "%-5s %-4s setup %8.1f ps  hold %8.1f ps  tns %10.1f ps" $mode $corner $setup $hold $tns]
@@ -124,7 +121,9 @@ foreach result $results {
   puts $line
 }
 close $out
-puts [read [open $clock_file]]
+if {$mode eq "func"} {
+  puts [read [open $report_dir/clock_arrival.txt]]
+}
 if {$failed} {
   fail "negative slack, see $report_dir"
 }

@@ -1,0 +1,84 @@
+source flow/$::env(LEVEL)/setup.tcl
+load_stage 4_cts.odb
+read_kit_libs
+set ::clock_tree_built 1
+read_sdc constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_flow_dont_use
+
+# Shift is repaired in a session of its own, ahead of operation, because
+# OpenSTA adds each SDC read to the constraints already loaded: the
+# operational exceptions on the scan pins would hide them here. Its scan
+# paths are short wires between neighbouring flops, often across gated and
+# free branches of the tree, so they are the shortest paths of the design.
+# The test clock's setup has ten times the period.
+
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so with scan_en held the registers behind the gates
+# would be left untimed here. The enable is left free instead, which times
+# both the scan and the functional inputs of every flop.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_timing_summary [report_path cts_shift_timing.txt]
+
+# scan inputs of their own
+# A flop's output often drives the next flop's scan input and functional
+# logic on one net. Each scan input that misses hold first gets a delay
+# cell of its own, so that the delay cells that follow slow the scan path
+# alone and never an operational path through the same driver.
+
+# The resizer places each new cell legally, so the placer is set up first.
+detailed_placement
+set isolated 0
+foreach pin [get_pins -hierarchical */SI] {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || $slack >= $hold_margin} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+  set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+    -buffer_name scan_hold_$name -net_name scan_hold_net_$name
+  incr isolated
+}
+puts "scan inputs given a delay cell of their own: $isolated"
+
+# long scan hops
+# The ring chain's scan inputs miss hold by about 300 ps, the ring clock's
+# uncertainty, and the resizer adds about one delay cell to an input in each
+# of its passes. Each input that misses by more than 100 ps gets a chain of
+# HB4 cells in front, one for each 36 ps (their delay at the fast corner),
+# and the resizer then repairs the rest.
+set chained 0
+foreach pin [get_pins -hierarchical */SI] {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || $slack >= -100.0} continue
+  set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+  set count [expr {int(ceil(($hold_margin - $slack) / 36.0)) - 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+      -buffer_name scan_delay_${name}_$index -net_name scan_delay_net_${name}_$index
+  }
+  incr chained
+}
+puts "scan inputs given a delay chain: $chained"
+detailed_placement
+
+# hold with routed wires
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+report_timing_summary [report_path grt_shift_timing.txt]
+repair_timing -hold -hold_margin $hold_margin
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_timing_summary [report_path grt_shift_repaired_timing.txt]
+save_stage 5_1_shift.odb
