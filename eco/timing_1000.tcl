@@ -17,13 +17,10 @@ load_stage 6_final.odb
 read_kit_libs
 set_wire_parasitics
 
-# The extracted wires are read back into each corner, since extraction
-# alone annotates one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [build_path $eco_dir/6_final_extracted.spef]
+# The final stage's extraction is read into each corner. Extraction here
+# would reorder the routed wires of the database that is saved.
 foreach corner {slow fast} {
-  read_spef -corner $corner [build_path $eco_dir/6_final_extracted.spef]
+  read_spef -corner $corner [build_path 6_final.spef]
 }
 
 # The constraints follow the extracted wires, because the port budgets
@@ -77,7 +74,7 @@ report_cells [report_path $eco_dir/eco_cells.txt]
 save_stage $eco_dir/7_eco.odb
 write_def [build_path $eco_dir/7_eco.def]
 # The swaps leave the wires as they were, so the extraction stands.
-file copy -force [build_path $eco_dir/6_final_extracted.spef] [build_path $eco_dir/7_eco.spef]
+file copy -force [build_path 6_final.spef] [build_path $eco_dir/7_eco.spef]
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

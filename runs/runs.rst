@@ -197,7 +197,20 @@ cells and taps over the core less SRAMs and lanes.
      - 0
      - 26,966
      - 4,042
-     - 51.4%
+     - 52.1%
+   * - L6-ECO
+     - this commit
+     - ``hru_lane``
+     - ECO at 1,000 ps, sign-off run (open on two tool items)
+     - not timed
+     - 0
+     - +57.9 ps (sign-off, extracted)
+     - +1.9 ps (sign-off, shift FF)
+     - 0
+     - 0
+     - 26,966
+     - 4,042
+     - 52.1%
 
 L1: the first placed lane
 -------------------------
@@ -563,7 +576,7 @@ gates:
    5_1_shift: hold_wns_ps -74.6 (placement wires), 555 scan inputs given a delay cell of their own
               238 hold buffers, hold_wns_ps +10.0 (global-route wires)
    sign-off (SIGNOFF PASS): setup func SS +79.9 ps, hold func FF +18.2 ps, hold shift FF +1.9 ps
-   cells 26,966 placed, 4,042 um2, utilization 51.4%, power 66.0 mW, IR drop 0.57%, 0 DRC
+   cells 26,966 placed, 4,042 um2, utilization 52.1% (own check), power 66.0 mW, IR drop 0.57%, 0 DRC
 
 Every check passed, and the run was recorded (runs/signoff.csv). The shift
 hold at FF keeps 1.9 ps of the flow's 10 ps margin, because the flow times
@@ -583,3 +596,73 @@ miss hold by more than 100 ps, and the lane's worst is 79 ps, so the lane's
 shift stage performs the same steps; a second build of that stage with the
 new script gave the same figures (hold -74.6, 555 inputs, 238 buffers,
 +10.0 ps).
+
+T7 and T8: the top with balanced lanes and its own shift stage
+--------------------------------------------------------------
+
+T7 started against the lane of L5 and was stopped after its shift stage,
+when L6 replaced that lane. T8 is the same flow against L6's views. Both
+came through floorplan, placement and clock tree with the same figures:
+
+::
+
+   outline 289.440 x 248.940 um, band 25.4 um; growth 1.06 (1.18 before)
+   clock tree: mean register arrival 511.1 ps, lane insertion 203.3 ps (from its view)
+               u_lane0..3 tapped at 297.7 to 305.5 ps against 307.8 ps, so their registers land near the mean
+               6 registers over 30 um from their leaf given a buffer beside them (the ring reset synchronizer 140 um)
+               5 port registers 62 to 125 ps late given a buffer from an earlier tree net
+   after repair: setup -5.5 ps at 1,040 ps, -45.5 ps at 1,000 ps (placement wires), 431 hold buffers
+   cells 46,048 (SLVT 0.2%), utilization 52.8%
+
+With the lanes balanced, hold repair at the clock tree put in 431 buffers,
+against thousands in T6, whose lanes' registers were clocked 210 ps late.
+
+The tree itself is the open problem of this run. Measured over the top's
+registers at SS with placement wires, the 5,944 registers behind the
+read-side clock gate arrive within 473 to 559 ps (mean 498), while the 1,264
+free registers arrive at 520 to 720 ps (mean 662). The tree builder balanced
+the two branches by six delay buffers at the root of the free branch, and
+the lane and SRAM taps on that branch's upper nets added load behind them.
+Runs of the builder alone on this placement, with a 25 um cluster diameter
+and with level balancing, left the free branch at 513 to 658 ps, so the
+options do not reach it. At FF the two branches differ by up to 280 ps, and
+every scan hop from a gated register into a free one needs that much delay:
+
+::
+
+   5_1_shift: hold_wns_ps -299.2 (placement wires); 1,153 scan inputs given a delay cell of their own,
+              409 that missed by more than 100 ps given HB4 chains
+              two repair passes: -185.7 -> -5.9 -> +9.3 ps; after the incremental route -65.9 ps
+   5_1_grt:   global route needed extra iterations to clear overflow (congestion)
+
+T8's func stage was still clearing global-route overflow when this record
+was written. The chains added some 2,000 delay cells to a core made 6 um
+shorter by the new growth, and the congestion follows from both. The next
+step is the tree: the free branch built as a tree of its own under a
+balanced root, taps for the lanes and SRAMs off its trunk, and the flow's
+own timing read after the wires (see L6), before any more delay cells.
+
+L6-ECO: the lane at 1,000 ps
+----------------------------
+
+The ECO script (``eco/timing_1000.tcl``) read L6's final database with its
+extracted wires, timed it at 1,000 ps with the clock-gating checks enabled
+and the constraints read after the wires, and found nothing to swap:
+
+::
+
+   eco_before: setup_wns_ps 57.6, hold_wns_ps 18.2 (1,000 ps)
+   [INFO RSZ-0098] No setup violations found
+   swapped 0 of 26974 instances (0.00%)
+   sign-off at 1,000 ps: setup func SS +57.9 ps, hold func FF +18.2 ps, shift FF +1.9 ps, power 67.2 mW, IR 0.59%
+
+Every check of the 1,000 ps configuration passed but two. The frozen check
+stopped with "frozen.start is the final layout itself", since the database
+did not change, and the goal of at most 4% of instances touched has no
+figures without it. Both are listed as 'tool:' rows, with the script's own
+count standing in. Two earlier versions of the script were wrong and were
+caught here: the first read the constraints before any wires, which put the
+port budgets' mean clock arrival 120 ps early (+137.9 ps reported), and the
+second extracted the wires itself, which reorders the routed wires of the
+database that it saves, so five M2 wires were missing from its GDS and LVS
+failed. The script now reads the final stage's parasitics into each corner.

@@ -14,3 +14,18 @@ hru_lane,setup_slack_ns,0.079926
 hru_lane,synth_cells,26322
 hru_lane,timed_endpoints,14644
 hru_lane,wire_length_um,164599
+hru_lane_1000,bench_stream_end_ns,28200
+hru_lane_1000,bench_stream_start_ns,18924
+hru_lane_1000,bench_vector_cycles,1859
+hru_lane_1000,cell_area_um2,4041.85
+hru_lane_1000,core_area_um2,13477.1
+hru_lane_1000,die_area_um2,13834.7
+hru_lane_1000,excepted_endpoints,4452
+hru_lane_1000,exceptions,3
+hru_lane_1000,hold_slack_ns,0.001919
+hru_lane_1000,period_ns,1
+hru_lane_1000,power_mw,67.2368
+hru_lane_1000,setup_slack_ns,0.057926
+hru_lane_1000,synth_cells,26322
+hru_lane_1000,timed_endpoints,14644
+hru_lane_1000,wire_length_um,164599

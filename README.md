@@ -12,13 +12,16 @@ and the adder-subtractor array.
 
 ![routed top with its four lanes](runs/hru_final.png)
 
-The design is not signed off. Both levels are routed to GDS at full size on their designed floorplans,
-and each has a whole `signoff` run in both modes at SS, TT and FF. The lane
-gives SIGNOFF PASS at 1,040 ps (run L4). The top misses 1,040 ps by 133 ps on
-88 endpoints of one clock crossing, where hold repair of the scan inputs put
-delay cells on shared drivers, and its shift mode misses on the ring node's
-paths. Those misses and the rest are listed in signoff/pending, and are the
-next work. The timing ECO to 1,000 ps has not been started.
+The design is not signed off. Both levels have been routed to GDS at full
+size on their designed floorplans. The lane gives SIGNOFF PASS at 1,040 ps
+(run L6) and passes every timing check at 1,000 ps with no change (its ECO
+run, L6-ECO), where only the ECO's frozen-layout check and its 4% goal stay
+open, because the tool cannot compare a layout that did not change. The top
+was last signed off in run T6, on the flow before this one, and missed
+1,040 ps on one clock crossing and in shift. Its rebuild with the new shift
+stage and balanced lanes (T8) was still routing when these figures were
+recorded; its clock tree, whose free branch arrives up to 280 ps after the
+gated one at FF, is the next work. The misses are listed in signoff/pending.
 
 ## Targets and results
 
@@ -30,27 +33,27 @@ and are estimates. Each run is recorded in runs/runs.rst.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +63.3 ps, hold +17.1 ps, every mode and corner; top: setup -133 ps (88 endpoints of the ring-to-core crossing), hold met in operation, shift misses on the ring paths | L4, T6 |
-| core clock, second stepping | 1,000 ps, placed within 5% | lane +125.0 ps placed; top +4.9 ps placed (T4), -34.8 ps after a trial tree (T5); not taken after routing | L3, T4, T5 |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%, top 0.21%, all levels 0.07% | L4, T6 |
-| utilization of the final database | lane 54%, top 52% | lane 55.1%, top 48.3% (outside the 3-point band) | L4, T6 |
-| outlines | rectangles, top about 1.2:1 | lane 62.64 x 220.86 um, top 289.44 x 255.42 um (1.13:1) | L4, T6 |
-| channels between lanes | at most 12 um | 1.73 um, no rows | T6 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L4, T6 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top 0.78% on VDD, but with the lanes taken at 0 mW, so not yet judged | L4, T6 |
-| DRC and LVS | no class of error beyond a stock block's | both pass; the deck ran on its default share of windows (lane 36 of 161, top 151 of 754), and markers in rules that stock blocks break too are not judged; LVS traces metal to the cells' pins with no device extraction | L4, T6 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 29,062 final; top 43,331 synthesized and 49,013 final; 165,261 in all | L4, T6 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L4, T6 |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +79.9 ps, hold +18.2 ps in operation and +1.9 ps in shift; top (T6, previous flow): setup -133 ps on 88 endpoints of the ring-to-core crossing, shift misses on the ring paths | L6, T6 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: every timing check passes with no change (0 of 26,974 instances swapped); top: not yet run on a routed database of this flow | L6-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.2% after its clock tree (T8), 0.21% in T6 | L6, T6, T8 |
+| utilization of the final database | lane 54%, top 52% | lane 52.1%; top 52.8% after its clock tree (T8, the flow's report), 48.3% in T6 | L6, T6, T8 |
+| outlines | rectangles, top about 1.2:1 | lane 62.64 x 220.86 um, top 289.44 x 248.94 um (1.16:1) | L6, T8 |
+| channels between lanes | at most 12 um | 1.73 um, no rows | T6, T8 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L6, T6 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top 0.78% on VDD in T6, with the lanes taken at 0 mW, so not judged | L6, T6 |
+| DRC and LVS | no class of error beyond a stock block's | both pass at the lane and passed at the top in T6; the deck runs on its default share of windows, and markers in rules that stock blocks break too are not judged; LVS traces metal to the cells' pins with no device extraction | L6, T6 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 26,966 placed; top 43,324 after scan replacement and 46,048 after its clock tree (T8) | L6, T8 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L6, T8 |
 | coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
 | mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top open (signoff/pending) | L4, T6 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps; lane at 1,000 ps open on two tool items; top open (signoff/pending) | L6, L6-ECO, T6 |
 
 The top is 2.7 times the planned cell count of its own logic. In a synthesis
 of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
 with normalization and rounding, came to about 19,800 cells before their
 extra pipeline stage, and the eight-tile egress FIFO to about 5,300. The
 design was neither padded nor cut to meet the estimate, and the north band is
-31.9 um deep instead of about 12 um as a result.
+25.4 um deep instead of about 12 um as a result.
 
 ## RTL freeze
 
@@ -91,15 +94,16 @@ Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 
 `signoff` does not measure these, so the project has short scripts of its
 own, each with a test under tests/checks that shows it failing on a bad
-input (the tests run in CI).
+input. The tests run in CI, except flat timing's, which needs both levels'
+final netlists and runs in `make signoff`.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (simulation 36 min) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes | passes |
-| SLVT share, at most 28% at the base | scripts/checks/slvt_share.py | passes, 0.0% | passes, 0.21% (0.07% over all levels) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 55.1% | fails, 48.3% against 49% to 55% |
-| flat timing across both levels, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | fails: the crossing paths of the top, output hold against the mean arrival over all levels, and the lanes' registers 210 ps after the top's |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L6) | passes in T6, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (simulation 36 min) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L6) | passes (T6) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L6, L6-ECO) | passes, 0.21% (0.07% over all levels, T6) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 52.1% (L6) | fails, 48.3% against 49% to 55% (T6); T8 not routed yet |
+| flat timing across both levels, one mode a session, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | failed in T6 (the crossing paths, and the lanes' registers 210 ps after the top's); not run on T8 yet. Its bad-input test passes |
 
 ## Documents
 
@@ -138,8 +142,11 @@ only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
 | `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the lane and the top, then the own checks; hours, outside CI |
+| `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_1000.tcl` on each level's final database at 1,000 ps, with its own database, GDS and, for the lane, views |
+| `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
+| `make signoff` | both steppings of every level from a clean checkout to GDS, `signoff run` on each level and stepping, then the own checks; hours, outside CI |
 
 Runs pin their thread count with `THREADS` (default 4). A stage is rebuilt
-when a file it reads is newer, and synthesis replaces its netlist only when
-the content changed.
+when the content of a file it reads changes: each source has a checksum
+under build/stamps that is rewritten only then. Synthesis likewise replaces
+its netlist only when the content changed.
