@@ -198,6 +198,19 @@ cells and taps over the core less SRAMs and lanes.
      - 26,966
      - 4,042
      - 52.1%
+   * - T8
+     - this commit
+     - ``hru``
+     - global route, failed (congestion after repair)
+     - -5.5 ps (clock tree), -1,758 ps (global route detours)
+     - -27.8 ps (clock tree)
+     - -45.5 ps (clock tree)
+     - -66.3 ps (clock tree), shift -65.9 ps (shift stage)
+     - 0 after 50 extra iterations, then GRT-0232
+     - not routed
+     - 46,048 (clock tree)
+     - 6,822 (clock tree)
+     - 52.8% (clock tree)
    * - L6-ECO
      - this commit
      - ``hru_lane``
@@ -578,7 +591,8 @@ gates:
    sign-off (SIGNOFF PASS): setup func SS +79.9 ps, hold func FF +18.2 ps, hold shift FF +1.9 ps
    cells 26,966 placed, 4,042 um2, utilization 52.1% (own check), power 66.0 mW, IR drop 0.57%, 0 DRC
 
-Every check passed, and the run was recorded (runs/signoff.csv). The shift
+Every check passed, and the run was recorded (runs/signoff.csv). The
+routed lane's layout, streamed from its GDS, is runs/hru_lane_final.png. The shift
 hold at FF keeps 1.9 ps of the flow's 10 ps margin, because the flow times
 the fast corner with the slow corner's extraction. The flow's own timing
 reports are more hopeful than sign-off's in two ways that the ECO script
@@ -623,9 +637,12 @@ read-side clock gate arrive within 473 to 559 ps (mean 498), while the 1,264
 free registers arrive at 520 to 720 ps (mean 662). The tree builder balanced
 the two branches by six delay buffers at the root of the free branch, and
 the lane and SRAM taps on that branch's upper nets added load behind them.
-Runs of the builder alone on this placement, with a 25 um cluster diameter
-and with level balancing, left the free branch at 513 to 658 ps, so the
-options do not reach it. At FF the two branches differ by up to 280 ps, and
+Runs of the builder alone on T7's placement, with a 25 um cluster diameter
+and with level balancing, left the free branch at 513 to 658 ps. Three more
+on T8's placement (a 15 um diameter with clusters of 8, buffers every 40 um,
+and both) left its mean 76 to 77 ps after the gated branch's, with a spread
+of about 150 ps inside it, or moved both branches 130 ps later. The
+builder's options do not reach the cause. At FF the two branches differ by up to 280 ps, and
 every scan hop from a gated register into a free one needs that much delay:
 
 ::
@@ -633,14 +650,27 @@ every scan hop from a gated register into a free one needs that much delay:
    5_1_shift: hold_wns_ps -299.2 (placement wires); 1,153 scan inputs given a delay cell of their own,
               409 that missed by more than 100 ps given HB4 chains
               two repair passes: -185.7 -> -5.9 -> +9.3 ps; after the incremental route -65.9 ps
-   5_1_grt:   global route needed extra iterations to clear overflow (congestion)
+   5_1_grt:   global route cleared its overflow only after 50 extra iterations (23 minutes),
+              with 544,548 um of wire against T6's 392,957 um and 36.3% of the resources against 22.6%
+              setup_wns_ps -1758.1, hold_wns_ps -1060.1 on those detours
+              [ERROR GRT-0232] Routing congestion too high (incremental route after repair_design)
+   overflow left at x 5.7 to 14.8 um, y 26.8 to 27.9 um: the west strip between the mask SRAMs and lane 0
 
-T8's func stage was still clearing global-route overflow when this record
-was written. The chains added some 2,000 delay cells to a core made 6 um
-shorter by the new growth, and the congestion follows from both. The next
-step is the tree: the free branch built as a tree of its own under a
-balanced root, taps for the lanes and SRAMs off its trunk, and the flow's
-own timing read after the wires (see L6), before any more delay cells.
+T8 failed in its func route stage. The congestion sits in the west strip,
+which holds the ring node, the reset synchronizers and the mask store, and
+in which the shift stage put the ring chain's delay chains (103 scan inputs
+that need about 300 ps each). The chains and isolation cells added some
+3,500 delay cells in all, to a core made 6 um shorter by the new growth, and
+global route made room for them by detours that cost the core's paths a
+nanosecond. No picture was taken, since nothing was routed.
+
+The cause of most of the chains is the tree, not the scan order: a hop from
+a gated register into a free one has to make up the branches' difference.
+The next run builds the free branch as a tree of its own under a balanced
+root, with the lanes and SRAMs tapped off its trunk and not off the delay
+buffers, reads the flow's own timing after the wires (see L6), and gives the
+ring chain's delay cells room beside the west strip before any more are
+added. T6 remains the top's last routed and signed-off database.
 
 L6-ECO: the lane at 1,000 ps
 ----------------------------
@@ -656,7 +686,8 @@ and the constraints read after the wires, and found nothing to swap:
    swapped 0 of 26974 instances (0.00%)
    sign-off at 1,000 ps: setup func SS +57.9 ps, hold func FF +18.2 ps, shift FF +1.9 ps, power 67.2 mW, IR 0.59%
 
-Every check of the 1,000 ps configuration passed but two. The frozen check
+Every check of the 1,000 ps configuration passed but two (SIGNOFF OPEN,
+27 passed, recorded in runs/signoff.csv). The frozen check
 stopped with "frozen.start is the final layout itself", since the database
 did not change, and the goal of at most 4% of instances touched has no
 figures without it. Both are listed as 'tool:' rows, with the script's own

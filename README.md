@@ -19,9 +19,11 @@ run, L6-ECO), where only the ECO's frozen-layout check and its 4% goal stay
 open, because the tool cannot compare a layout that did not change. The top
 was last signed off in run T6, on the flow before this one, and missed
 1,040 ps on one clock crossing and in shift. Its rebuild with the new shift
-stage and balanced lanes (T8) was still routing when these figures were
-recorded; its clock tree, whose free branch arrives up to 280 ps after the
-gated one at FF, is the next work. The misses are listed in signoff/pending.
+stage and balanced lanes (T8) failed in global route: the shift stage's delay
+cells, which make up for a clock tree whose free branch arrives up to 280 ps
+after the gated one at FF, crowded the west strip. The tree is the next work,
+and the top's second stepping waits for it. The misses are listed in
+signoff/pending.
 
 ## Targets and results
 
@@ -102,8 +104,8 @@ final netlists and runs in `make signoff`.
 | scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L6) | passes in T6, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (simulation 36 min) |
 | four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L6) | passes (T6) |
 | SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L6, L6-ECO) | passes, 0.21% (0.07% over all levels, T6) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 52.1% (L6) | fails, 48.3% against 49% to 55% (T6); T8 not routed yet |
-| flat timing across both levels, one mode a session, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | failed in T6 (the crossing paths, and the lanes' registers 210 ps after the top's); not run on T8 yet. Its bad-input test passes |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 52.1% (L6) | fails, 48.3% against 49% to 55% (T6); T8 failed in global route |
+| flat timing across both levels, one mode a session, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | failed in T6 (the crossing paths, and the lanes' registers 210 ps after the top's); not run on L6 with a routed top of this flow. Its bad-input test passes |
 
 ## Documents
 
