@@ -642,7 +642,10 @@ and with level balancing, left the free branch at 513 to 658 ps. Three more
 on T8's placement (a 15 um diameter with clusters of 8, buffers every 40 um,
 and both) left its mean 76 to 77 ps after the gated branch's, with a spread
 of about 150 ps inside it, or moved both branches 130 ps later. The
-builder's options do not reach the cause. At FF the two branches differ by up to 280 ps, and
+builder's options do not reach the cause. Moving the free branch's late
+leaf buffers onto earlier nets of their own branch, by script on T8's tree,
+made it worse (the 90th percentile of all registers from 676 to 769 ps),
+because the upper nets then carried 186 more leaves on long wires. At FF the two branches differ by up to 280 ps, and
 every scan hop from a gated register into a free one needs that much delay:
 
 ::
