@@ -518,7 +518,11 @@ they hang under the clock gate of their set. At the top each mask SRAM is
 driven by a buffer beside the nearest leaf buffer of the free clock. Each
 lane's clock pin is driven from the tree net that brings the lane's registers
 closest to the mean arrival at the top's registers, counting the insertion
-delay that the lane's timing view gives.
+delay that the lane's timing view gives. A register more than 30 um from
+its leaf buffer gets a buffer of its own beside it, and a register on a
+port path that the tree clocks more than 30 ps after the mean gets one from
+an earlier net of its branch, because the sign-off bar for those registers
+is 5% of the period.
 
 Budgets at the ports of a lane follow from registering both sides: 50% of the
 period on each side. The global hold runs from the hold register at the top
