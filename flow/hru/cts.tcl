@@ -31,9 +31,26 @@ set lane_blockage [odb::dbBlockage_create $block \
   [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]] \
   [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]]
 
+# The read-side clock gate's branch is built on its own, from the gate's
+# output, after the free branch. Built together, the tree builder balanced
+# the two by delay buffers at the free branch's root and left the free
+# registers 80 to 160 ps after the gated ones (run T8).
+set gates [find_instances {u_read_gate.u_cell}]
+if {[llength $gates] != 1} {
+  error "expected one read-side clock gate, found [llength $gates]"
+}
+set gate_clock [[lindex $gates 0] findITerm CLK]
+set root_net [$gate_clock getNet]
+set gated_net [[[lindex $gates 0] findITerm GCLK] getNet]
+$gate_clock disconnect
+
 # clock tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -dont_use_dummy_load
+set tree_args {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -sink_clustering_enable -dont_use_dummy_load}
+clock_tree_synthesis {*}$tree_args
+$gate_clock connect $root_net
+reset_cts_config
+clock_tree_synthesis {*}$tree_args -clk_nets [list [$gated_net getName]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
