@@ -211,6 +211,19 @@ cells and taps over the core less SRAMs and lanes.
      - 46,048 (clock tree)
      - 6,822 (clock tree)
      - 52.8% (clock tree)
+   * - T9
+     - this commit
+     - ``hru``
+     - shift stage (session ended)
+     - +2.8 ps (clock tree)
+     - not reported
+     - -37.2 ps (clock tree)
+     - -67.3 ps (clock tree)
+     - not routed
+     - not routed
+     - not reported
+     - not reported
+     - 51.9% (clock tree)
    * - L6-ECO
      - this commit
      - ``hru_lane``
@@ -645,7 +658,22 @@ of about 150 ps inside it, or moved both branches 130 ps later. The
 builder's options do not reach the cause. Moving the free branch's late
 leaf buffers onto earlier nets of their own branch, by script on T8's tree,
 made it worse (the 90th percentile of all registers from 676 to 769 ps),
-because the upper nets then carried 186 more leaves on long wires. At FF the two branches differ by up to 280 ps, and
+because the upper nets then carried 186 more leaves on long wires.
+
+What does reach it is building the branches apart. With the read-side
+gate's clock pin taken off the net for a first run of the builder over the
+free registers, then put back on the root net for a second run over the
+gate's output net alone, T8's placement gave:
+
+::
+
+   built together (T8):  free 510.5 to 647.0 ps, mean 580.8; gated 473.2 to 559.4 ps, mean 498.2
+   built apart:          free 308.4 to 444.9 ps, mean 378.7; gated 387.3 to 473.5 ps, mean 412.3
+   (SS, placement wires, before the lane and SRAM taps)
+
+The branches' means now lie 34 ps apart instead of 83, and the whole tree
+is 100 ps shorter with no delay buffers. The top's clock-tree stage now
+builds its tree this way (run T9). At FF the two branches differ by up to 280 ps, and
 every scan hop from a gated register into a free one needs that much delay:
 
 ::
@@ -700,3 +728,24 @@ port budgets' mean clock arrival 120 ps early (+137.9 ps reported), and the
 second extracted the wires itself, which reorders the routed wires of the
 database that it saves, so five M2 wires were missing from its GDS and LVS
 failed. The script now reads the final stage's parasitics into each corner.
+
+T9: the top with its tree built in two branches
+-----------------------------------------------
+
+T9 starts from T8's placement with the clock-tree stage of the last commit
+(the read-side gate's branch built apart), and the stages after it by hand
+on 8 threads, since make would first rebuild the lane from its shift stage
+(see L6). It was still in its shift stage when this session ended, so its
+figures stop there:
+
+::
+
+   clock tree: mean register arrival 404.9 ps (511.1 in T8), lanes tapped at 192.7 to 225.0 ps against 201.6 ps
+               no port register more than 30 ps late (5 in T8)
+   after repair: setup +2.8 ps at 1,040 ps, -37.2 ps at 1,000 ps (placement wires), 351 hold buffers (431 in T8)
+   cells: utilization 51.9% (52.8% in T8)
+   5_1_shift: 1,302 scan inputs given a delay cell of their own, 103 given HB4 chains (409 in T8), the ring chain alone
+
+The chains, which crowded the west strip in T8, are now the ring chain's
+alone, whose 300 ps hold is the ring clock's uncertainty. Whether the top
+now routes, and its sign-off figures, are the next session's first work.

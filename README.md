@@ -21,9 +21,12 @@ was last signed off in run T6, on the flow before this one, and missed
 1,040 ps on one clock crossing and in shift. Its rebuild with the new shift
 stage and balanced lanes (T8) failed in global route: the shift stage's delay
 cells, which make up for a clock tree whose free branch arrives up to 280 ps
-after the gated one at FF, crowded the west strip. The tree is the next work,
-and the top's second stepping waits for it. The misses are listed in
-signoff/pending.
+after the gated one at FF, crowded the west strip. With the gated branch now built
+apart from the free one, the branches' mean arrivals lie 34 ps apart instead
+of 83 ps and the shift stage chains only the ring chain's 103 scan inputs
+(T9, which had reached its shift stage when this session ended). Routing T9
+and its sign-off runs at both steppings are the next work. The misses are
+listed in signoff/pending.
 
 ## Targets and results
 
