@@ -214,7 +214,7 @@ cells and taps over the core less SRAMs and lanes.
    * - T9
      - this commit
      - ``hru``
-     - shift stage (session ended)
+     - global route, extra iterations for overflow (session ended)
      - +2.8 ps (clock tree)
      - not reported
      - -37.2 ps (clock tree)
@@ -746,6 +746,13 @@ figures stop there:
    cells: utilization 51.9% (52.8% in T8)
    5_1_shift: 1,302 scan inputs given a delay cell of their own, 103 given HB4 chains (409 in T8), the ring chain alone
 
+   5_1_shift end: hold -34.9 ps on 10 scan inputs of the ingress (u_ingress.mask_word[44]_reg/SI), 22 minutes
+   5_1_grt: global route running extra iterations to clear overflow (17 of 50 when the session ended)
+
 The chains, which crowded the west strip in T8, are now the ring chain's
-alone, whose 300 ps hold is the ring clock's uncertainty. Whether the top
-now routes, and its sign-off figures, are the next session's first work.
+alone, whose 300 ps hold is the ring clock's uncertainty. Global route still
+needed extra iterations, so the crowding is not the chains' alone. The other
+change since T6, which routed at 22.6% of the resources with no overflow, is
+the core made 6 um shorter by the growth of 1.06. The congestion map of T9
+and, if it shows the band, the growth of T6 back are the next session's
+first work, before its sign-off runs at both steppings.

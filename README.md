@@ -24,8 +24,9 @@ cells, which make up for a clock tree whose free branch arrives up to 280 ps
 after the gated one at FF, crowded the west strip. With the gated branch now built
 apart from the free one, the branches' mean arrivals lie 34 ps apart instead
 of 83 ps and the shift stage chains only the ring chain's 103 scan inputs
-(T9, which had reached its shift stage when this session ended). Routing T9
-and its sign-off runs at both steppings are the next work. The misses are
+(T9). T9's global route still needed extra iterations to clear overflow
+when this session ended, so the core's height, 6 um less than T6's, is
+the next thing to settle, then the top's sign-off runs at both steppings. The misses are
 listed in signoff/pending.
 
 ## Targets and results
