@@ -62,3 +62,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_vector_cycles"
 max = 1912
+
+[[goal]]
+figure = "die_area_um2"
+max = 72600

@@ -23,12 +23,10 @@ write_verilog -remove_cells $physical [build_path 6_final.v]
 
 # timing with extracted wires, one corner at a time
 read_kit_libs
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [build_path 6_final.spef]
+read_constraints func
 report_timing_summary [report_path final_timing.txt]
 report_cells [report_path final_cells.txt]
 report_clock_skew > [report_path final_skew.txt]

@@ -53,6 +53,17 @@ proc set_flow_dont_use {} {
   unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 }
 
+# constraints of one mode once the tree is built
+# Read after the parasitics, because the port budgets count from the mean
+# clock arrival at the registers, which the clock wires set. Gating checks
+# are on, as in sign-off.
+proc read_constraints {mode} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$::level.$mode.sdc
+  set_propagated_clock [all_clocks]
+  sta::set_gated_clk_checks_enabled 1
+}
+
 proc set_wire_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock estimate is M1-like; trees are built on M5

@@ -1,9 +1,6 @@
 source flow/$::env(LEVEL)/setup.tcl
 load_stage 5_1_shift.odb
 read_kit_libs
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_flow_dont_use
 
@@ -17,6 +14,7 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [report_path grt_congestion.rpt]
 estimate_parasitics -global_routing
+read_constraints func
 report_timing_summary [report_path grt_timing.txt]
 
 # repair with routed wires
@@ -33,6 +31,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_path grt_congestion_repair.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing
+read_constraints func
 
 report_timing_summary [report_path grt_repaired_timing.txt]
 report_cells [report_path grt_cells.txt]

@@ -1,9 +1,6 @@
 source flow/$::env(LEVEL)/setup.tcl
 load_stage 4_cts.odb
 read_kit_libs
-set ::clock_tree_built 1
-read_sdc constraints/$level.shift.sdc
-set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_flow_dont_use
 
@@ -18,8 +15,10 @@ set_flow_dont_use
 # enable is held at 1, so with scan_en held the registers behind the gates
 # would be left untimed here. The enable is left free instead, which times
 # both the scan and the functional inputs of every flop.
-unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints shift
+unset_case_analysis [get_ports scan_en]
 report_timing_summary [report_path cts_shift_timing.txt]
 
 # scan inputs of their own
@@ -28,20 +27,24 @@ report_timing_summary [report_path cts_shift_timing.txt]
 # cell of its own, so that the delay cells that follow slow the scan path
 # alone and never an operational path through the same driver.
 
+proc isolate_scan_inputs {threshold} {
+  set isolated 0
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $threshold} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+    set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+      -buffer_name scan_hold_$name -net_name scan_hold_net_$name
+    incr isolated
+  }
+  puts "scan inputs given a delay cell of their own: $isolated"
+}
+
 # The resizer places each new cell legally, so the placer is set up first.
 detailed_placement
-set isolated 0
-foreach pin [get_pins -hierarchical */SI] {
-  set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack] || $slack >= $hold_margin} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
-  set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
-    -buffer_name scan_hold_$name -net_name scan_hold_net_$name
-  incr isolated
-}
-puts "scan inputs given a delay cell of their own: $isolated"
+isolate_scan_inputs $hold_margin
 
 # long scan hops
 # The ring chain's scan inputs miss hold by about 300 ps, the ring clock's
@@ -69,9 +72,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
+read_constraints shift
+unset_case_analysis [get_ports scan_en]
 report_timing_summary [report_path grt_shift_timing.txt]
 repair_timing -hold -hold_margin $hold_margin
+
+# The resizer leaves alone a scan input that shares its driver with
+# operational loads, and routed wires can take one below zero that was
+# above the margin on placement estimates (run T9: ten ingress scan inputs
+# at -35 ps). Those are isolated too before the second pass.
 if {[sta::worst_slack -min] < 0} {
+  isolate_scan_inputs 0
+  detailed_placement
+  estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -80,5 +93,7 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
+read_constraints shift
+unset_case_analysis [get_ports scan_en]
 report_timing_summary [report_path grt_shift_repaired_timing.txt]
 save_stage 5_1_shift.odb

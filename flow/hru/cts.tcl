@@ -311,10 +311,9 @@ odb::dbBlockage_destroy $lane_blockage
 
 # The constraints are read again once the tree is built, so that the port
 # budgets count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_sdc constraints/hru.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints func
 report_timing_summary [report_path cts_timing_before_repair.txt]
 
 # Hold at the ring clock's 300 ps uncertainty takes most of the delay
@@ -324,15 +323,14 @@ repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+read_constraints func
 
 report_timing_summary [report_path cts_timing.txt]
 report_cells [report_path cts_cells.txt]
 report_clock_skew > [report_path cts_skew.txt]
 
 set clk_period 1000
-read_sdc constraints/hru.func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints func
 report_timing_summary [report_path cts_timing_1000.txt]
 
 save_stage 4_cts.odb

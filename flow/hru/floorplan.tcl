@@ -36,12 +36,13 @@ if {[llength $masks] != 4 || [llength [macro_instances]] != 8} {
 }
 
 # area
-# The top's own cells are grown for the clock tree, timing repair and about
-# 2,500 hold cells, which come later. The first routed top grew them by 10%
-# with 5,742 hold cells, most of them on the lanes' inputs because the lanes'
-# registers were clocked 210 ps late, and landed at 48.3% with a growth of
-# 1.18. With the lanes balanced against the top, 1.06 aims at the target.
-set growth 1.06
+# The top's own cells are grown for the clock tree, timing repair, hold
+# cells and the ring chain's delay chains, which come later. Run T9 reached
+# 6,700 um2 after its tree from 6,284 um2 of scan netlist, before its shift
+# stage and routed hold repair, and 1.13 allows for those. With 1.06 its
+# band was too shallow for the band's own logic, which then filled the
+# strip and overflowed there in global route (runs T8 and T9).
+set growth 1.13
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -54,11 +55,14 @@ set free_area [expr {$cell_area * $growth / $fraction}]
 
 # outline
 # The west column holds the mask SRAMs beside lane 0, with a logic strip
-# between them and the lane for the ring node, the reset synchronizers and
-# the mask store. The band above the lanes then takes the depth that gives
-# the free area (core less lanes and SRAMs) its share at the target
-# utilization, and at least 12 um.
-set strip_width 14.0
+# between them and the lane for the mask store's SRAM registers and their
+# hold cells. The SRAMs' read data cross the strip and the SRAMs on M5 and
+# M7 to the ingress, so the strip is sized for those cells alone. The ring
+# node and the reset synchronizers lie above the SRAMs, beside the west
+# pins. The band above the lanes then takes the depth that gives the free
+# area (core less lanes and SRAMs) its share at the target utilization,
+# and at least 12 um.
+set strip_width 10.0
 set column_width [expr {ceil(($sram_width + $macro_halo + $strip_width) / 0.432) * 0.432}]
 set lanes_width [expr {4 * $lane_width + 3 * $lane_gap}]
 set core_width [expr {$column_width + $lanes_width}]
@@ -95,7 +99,10 @@ foreach inst $masks {
 # The north edge carries the streams in the staging buffer's order, input,
 # header and output, each bus from bit 0 at the west. The input group lies
 # over the ingress at the west and the output group over the egress at the
-# east. The west edge carries the ring, clocks, resets and scan.
+# east. The west edge carries the ring, clocks, resets and scan, above the
+# SRAM column, beside the ring node and the band where the lanes' scan
+# ports are. Spread along the whole edge, they drew the ring node and its
+# delay chains to the column's foot (run T9).
 set north_ports [ports_in_order {
   in_valid in_ready in_data in_first in_last in_hdr
   out_valid out_ready out_data out_addr out_last
@@ -115,7 +122,8 @@ if {[llength $all_ports] != [llength $north_ports] + [llength $west_ports]} {
 }
 suppress_message PPL 70
 place_pins_in_order $north_ports north $pin_layer_vertical 2.0 [expr {$width - 2.0}]
-place_pins_in_order [lreverse $west_ports] west $pin_layer_horizontal 2.0 [expr {$height - 2.0}]
+set column_top [expr {$margin_south + 3 * $sram_pitch + $sram_height + $macro_halo}]
+place_pins_in_order [lreverse $west_ports] west $pin_layer_horizontal $column_top [expr {$height - 2.0}]
 
 # rows and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -15,10 +15,9 @@ set_propagated_clock [all_clocks]
 
 # The constraints are read again once the tree is built, so that the port
 # budgets count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_sdc constraints/hru_lane.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints func
 
 repair_clock_nets
 detailed_placement
@@ -28,6 +27,7 @@ repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+read_constraints func
 
 report_timing_summary [report_path cts_timing.txt]
 report_cells [report_path cts_cells.txt]

@@ -24,11 +24,11 @@ if {[llength $banks] != $sram_columns * $sram_rows || [llength [macro_instances]
 }
 
 # area
-# The area is taken from the scan netlist and grown for the clock tree,
-# timing repair and hold buffers, which come later. The first placed run
-# grew the cells by under 1% and landed at 45% with a growth of 1.20, so the
-# allowance is the tree and hold repair alone.
-set growth 1.08
+# The area is taken from the scan netlist and grown for the taps, clock
+# tree, timing repair and hold buffers, which come later. Run L6 went from
+# 3,884 um2 of scan netlist to 4,094 um2 in its final database, taps
+# included, so the growth is that ratio.
+set growth 1.054
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

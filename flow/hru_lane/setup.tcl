@@ -18,5 +18,6 @@ set placement_density 0.62
 
 # routing
 # Flat timing reads hold inside a block a few picoseconds worse than the
-# block alone, so hold is repaired with a margin.
-set hold_margin 10
+# block alone, and the detailed router and extraction took 8 ps more of the
+# margin in run L6 (shift hold at FF +1.9 ps from a margin of 10 ps).
+set hold_margin 16

@@ -17,10 +17,6 @@ read_kit_libs $corner
 if {[file tail $source_stage] eq "7_eco.odb"} {
   set clk_period 1000
 }
-set ::clock_tree_built 1
-read_sdc constraints/hru_lane.func.sdc
-set_propagated_clock [all_clocks]
-set_drive 0 [all_inputs]
 set_wire_parasitics
 if {[file tail $source_stage] in {6_final.odb 7_eco.odb}} {
   define_process_corner -ext_model_index 0 X
@@ -28,4 +24,6 @@ if {[file tail $source_stage] in {6_final.odb 7_eco.odb}} {
 } else {
   estimate_parasitics -placement
 }
+read_constraints func
+set_drive 0 [all_inputs]
 write_timing_model -library_name hru_lane_$corner [build_path $view_dir/hru_lane_$corner.lib]
