@@ -221,8 +221,66 @@ build/%/eco/design_1000.json:
 lane-eco: build/hru_lane/eco/design_1000.json build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco_layout.png
 top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_eco_layout.png
 
+# hand-off views
+# Each level and stepping gets its GDS, LEF, Liberty at SS, TT and FF, final
+# netlist, extracted wires and one SDC a mode, with every number resolved,
+# and a list of their checksums. The top's views are written like the
+# lane's, one corner a session.
+TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru.func.sdc constraints/hru.common.sdc)
+
+build/hru/hru.lef build/hru/hru_slow.lib &: build/hru/6_final.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=slow $(call run_stage,hru,views_slow,scripts/flow/write_abstract.tcl)
+
+build/hru/hru_typical.lib: build/hru/6_final.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=typical $(call run_stage,hru,views_typical,scripts/flow/write_abstract.tcl)
+
+build/hru/hru_fast.lib: build/hru/6_final.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=fast $(call run_stage,hru,views_fast,scripts/flow/write_abstract.tcl)
+
+build/hru/eco/hru.lef build/hru/eco/hru_slow.lib &: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru,eco_views_slow,scripts/flow/write_abstract.tcl)
+
+build/hru/eco/hru_typical.lib: build/hru/eco/7_eco.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=typical $(call run_stage,hru,eco_views_typical,scripts/flow/write_abstract.tcl)
+
+build/hru/eco/hru_fast.lib: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=fast $(call run_stage,hru,eco_views_fast,scripts/flow/write_abstract.tcl)
+
+# level, hand-off folder, database stem, view folder
+define handoff
+	@mkdir -p $(2)
+	cp build/$(1)/$(3).gds $(2)/$(1).gds
+	cp build/$(1)/$(4)$(1).lef $(2)/$(1).lef
+	for corner in slow typical fast; do cp build/$(1)/$(4)$(1)_$$corner.lib $(2)/$(1)_$$corner.lib || exit 1; done
+	cp build/$(1)/$(3).v $(2)/$(1).v
+	cp build/$(1)/$(3).spef $(2)/$(1).spef
+	for mode in func shift; do \
+	  VIEW_SOURCE=$(3).odb VIEW_MODE=$$mode VIEW_OUT=$(2)/$(1).$$mode.sdc \
+	    $(call run_stage,$(1),handoff_$(notdir $(2))_$$mode,scripts/flow/write_sdc.tcl) || exit 1; \
+	done
+	cd $(2) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib \
+	  $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc > SHA256SUMS
+endef
+
+HANDOFF_SDC_DEPS = $(call source_stamps,scripts/flow/write_sdc.tcl)
+
+build/handoff/hru_lane/1040/SHA256SUMS: build/hru_lane/6_final.gds $(LANE_VIEWS) build/hru_lane/6_final.v $(HANDOFF_SDC_DEPS)
+	$(call handoff,hru_lane,$(@D),6_final,)
+
+build/handoff/hru_lane/1000/SHA256SUMS: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco.v $(HANDOFF_SDC_DEPS)
+	$(call handoff,hru_lane,$(@D),eco/7_eco,eco/)
+
+build/handoff/hru/1040/SHA256SUMS: build/hru/6_final.gds build/hru/hru.lef build/hru/hru_slow.lib build/hru/hru_typical.lib build/hru/hru_fast.lib build/hru/6_final.v $(HANDOFF_SDC_DEPS)
+	$(call handoff,hru,$(@D),6_final,)
+
+build/handoff/hru/1000/SHA256SUMS: build/hru/eco/7_eco.gds build/hru/eco/hru.lef build/hru/eco/hru_slow.lib build/hru/eco/hru_typical.lib build/hru/eco/hru_fast.lib build/hru/eco/7_eco.v $(HANDOFF_SDC_DEPS)
+	$(call handoff,hru,$(@D),eco/7_eco,eco/)
+
+handoff: build/handoff/hru_lane/1040/SHA256SUMS build/handoff/hru/1040/SHA256SUMS
+handoff-eco: build/handoff/hru_lane/1000/SHA256SUMS build/handoff/hru/1000/SHA256SUMS
+
 # targets
-.PHONY: lane-eco top-eco flat-timing flat-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
+.PHONY: handoff handoff-eco lane-eco top-eco flat-timing flat-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
 
 lane-synth: build/hru_lane/1_synth.v
 top-synth: build/hru/1_synth.v

@@ -478,7 +478,12 @@ along that edge and the four lanes stand in a row under it, all in R0, abutted
 with gaps of at most 2 um. The ingress lies under the input pins at the west,
 the cross-lane butterfly and the hold register at the centre, and scaling and
 egress under the output pins at the east. A column at the west edge, beside
-lane 0, holds the ring node, the reset synchronizers and the four mask SRAMs.
+lane 0, holds the four mask SRAMs, mirrored so that their pins face a logic
+strip between them and the lane. The strip holds the mask store's SRAM
+registers and their hold cells, and the SRAMs' read data cross it and the
+SRAMs on M5 and M7 to the ingress. The ring node and the reset
+synchronizers lie above the SRAMs, beside the west pins, which run from the
+column's top to the north edge.
 
 In each lane the two SRAM sets stand in two columns of four, set A at the
 west (mirrored) and set B at the east, pins facing a central strip that holds
@@ -487,9 +492,33 @@ lane's north edge.
 
 Utilization is the standard-cell area of the database (taps included, fill and
 decap excluded) over the core area less the SRAMs and, at the top, the lanes.
-The targets are 54% for a lane and 52% for the top. The outlines are derived
-from the measured cell area of the placed design and recorded in the run
-records.
+The targets are 54% for a lane and 52% for the top. Each floorplan script
+sizes its core from the scan netlist's cell area, grown by the ratio that the
+last routed run measured from that netlist to its final database, and rounds
+the sides up to the placement and track grid. The lane is the narrowest
+width that keeps the top near 1.2:1 and the SRAM columns flush with its
+edges. The top's core is the lanes' row and the west column wide, and as
+high as the free area needs, so that the band above the lanes takes the
+rest.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - growth
+     - outline
+     - parts
+     - die-area goal
+   * - ``hru_lane``
+     - 1.054 (run L6: 3,884 to 4,094 um2)
+     - 62.208 x 218.700 um, 13,605 um2
+     - central strip 27.9 um, north block 44.4 um
+     - at most 13,700 um2
+   * - ``hru``
+     - 1.13 (run T9: 6,284 um2 to 6,700 um2 at the tree, before delay and hold cells)
+     - 283.824 x 253.260 um (1.12:1), 71,881 um2
+     - band 31.9 um, west column 28.9 um with a 10 um strip, channels 1.728 um
+     - at most 72,600 um2
 
 .. list-table:: Clocks
    :header-rows: 1

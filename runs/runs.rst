@@ -756,3 +756,32 @@ change since T6, which routed at 22.6% of the resources with no overflow, is
 the core made 6 um shorter by the growth of 1.06. The congestion map of T9
 and, if it shows the band, the growth of T6 back are the next session's
 first work, before its sign-off runs at both steppings.
+
+T9-GR: where T9's global route overflowed
+-----------------------------------------
+
+T9's shift database was routed globally once more, by hand on 4 threads and
+for diagnosis only, with 30 extra iterations allowed and the overflow left
+in place, and its west column was counted by cell name (x under 40 um, in
+bands of 20 um):
+
+::
+
+   M3 43.10%  M4 35.01%  M5 27.62%  M6 24.85%  M7 13.71%   total 32.82%, overflow 25 after 30 extra iterations
+   overflow boxes: 8, all at x 0.6 to 30.2 um, y 26.2 to 35.3 um
+   y 20-60 um: 869 hold cells, 695 ring-chain delay cells (scan_delay_*), the ring node's registers
+   y 60-240 um: 97 to 417 scaling cells (u_scale) in each band of 20 um
+
+Both causes lie in the floorplan. The west pins were spread over the whole
+edge, so the ring chain's ``scan_in[20]`` and ``scan_out[20]`` stood at the
+foot of the SRAM column, and the ring node, its delay chains and the hold
+cells of the ring ports gathered beside them, at the one place where the
+overflow is. And the band, 25.4 um deep with the growth of 1.06, could not
+hold its own logic, so the scaling elements, which belong under the output
+pins at the east, filled the strip beside the SRAMs. T6, which routed with
+no overflow, had a band of 31.9 um.
+
+The floorplan of commit 7ef6c7e places the west pins above the SRAM
+column, beside the band, narrows the strip from 14 to 10 um, since below the
+column's top it holds only the mask store's SRAM registers and their hold
+cells, and deepens the band with a growth of 1.13 within the die-area goal.

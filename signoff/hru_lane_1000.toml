@@ -25,3 +25,7 @@ reason = "the ECO may only swap cells for faster flavours of the same footprint;
 figure = "eco_touched_pct"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / placed_cells"
 max = 4.0
+
+[[goal]]
+figure = "period_clk_ns"
+max = 1.0

@@ -1,20 +1,27 @@
-source flow/hru_lane/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 set source_stage $::env(ABSTRACT_SOURCE)
+set eco [expr {[file tail $source_stage] eq "7_eco.odb"}]
+if {$eco && $level eq "hru"} {
+  dict for {corner lib} $block_libs {
+    dict set block_libs $corner build/hru_lane/eco/hru_lane_$corner.lib
+  }
+}
 load_stage $source_stage
 
 # abstract
-# Every layer up to M6 is blocked over the whole outline except at the pins,
-# so the top sees the lane as a solid block under its M7.
+# Every layer up to the level's top routing layer is blocked over the whole
+# outline except at the pins, so the level above sees a solid block.
 set corner $::env(ABSTRACT_CORNER)
 set view_dir [file dirname $source_stage]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [build_path $view_dir/hru_lane.lef]
+  write_abstract_lef -bloat_occupied_layers [build_path $view_dir/$level.lef]
 }
 
 # timing views, one corner a session
-# The views are written without the port drivers, which the top supplies.
+# The views are written without the port drivers, which the level above
+# supplies.
 read_kit_libs $corner
-if {[file tail $source_stage] eq "7_eco.odb"} {
+if {$eco} {
   set clk_period 1000
 }
 set_wire_parasitics
@@ -26,4 +33,4 @@ if {[file tail $source_stage] in {6_final.odb 7_eco.odb}} {
 }
 read_constraints func
 set_drive 0 [all_inputs]
-write_timing_model -library_name hru_lane_$corner [build_path $view_dir/hru_lane_$corner.lib]
+write_timing_model -library_name ${level}_$corner [build_path $view_dir/${level}_$corner.lib]
