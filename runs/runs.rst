@@ -785,3 +785,67 @@ The floorplan of commit 7ef6c7e places the west pins above the SRAM
 column, beside the band, narrows the strip from 14 to 10 um, since below the
 column's top it holds only the mask store's SRAM registers and their hold
 cells, and deepens the band with a growth of 1.13 within the die-area goal.
+
+L7: the lane at its outline, timed as sign-off times it
+-------------------------------------------------------
+
+L7 rebuilds the lane from its floorplan by make, on 8 threads, from commit
+7ef6c7e and, for its final stage and views, d22cb5c. Three things changed
+since L6. The growth is L6's measured ratio, 1.054, so the final database
+lands at the target. Every repair stage reads its constraints after the wire
+parasitics, with the clock-gating checks on, so the port budgets count from
+the true mean clock arrival. And the hold margin is 16 ps, since L6's shift
+hold kept only 1.9 ps of 10.
+
+::
+
+   outline 62.208 x 218.700 um (13,605 um2, goal at most 13,700), core 61.344 x 216.000 um
+   clock tree: setup +22.3 ps, hold +20.0 ps (L6's stage read about +100 ps, with early port budgets)
+   5_1_shift: hold -68.3 ps on global-route wires, 1,254 scan inputs given a delay cell of their own
+              (555 in L6), no delay chains, 442 hold buffers
+   5_1_grt:   setup +39.9 ps, hold +16.6 ps; detailed route 0 violations (39 minutes)
+   final:     28,036 cells, 4,168 um2, utilization 54.6%
+
+The final stage's first report read +139.7 ps of setup and -11.8 ps of
+hold. It had extracted the wires into a session with both corners loaded, so
+the corners did not get them as sign-off does. Read back into each corner,
+the same database gives +59.8 ps and +18.1 ps, and the final stage now does
+that (commit d22cb5c), which reran it and the lane's views.
+
+T10: the new top floorplan judged at global route
+-------------------------------------------------
+
+Before the lane of L7 was routed, the top of commit 7ef6c7e was taken
+through global route by hand on 6 threads, for diagnosis only, against
+views written from L7's clock-tree database. Those views give the lane an
+insertion of 358 ps, against about 200 ps from a routed lane, so the tree
+clocked the lanes from its root and their paths are not judged here. The
+floorplan and the routing are:
+
+::
+
+   outline 283.824 x 253.260 um (1.12:1, 71,881 um2, goal at most 72,600), band 31.9 um, west column 28.9 um
+   placement: 41,942 cells, utilization 46.2%, west strip 52 to 83 um2 of cells in each 20 um of height (135 to 228 in T9)
+   clock tree: setup +17.3 ps at 1,040 ps, -4.7 ps at 1,000 ps, 1,255 hold buffers
+   5_1_shift: 972 scan inputs given a delay cell, 103 delay chains (the ring chain), 442 hold buffers, hold +10.0 ps (5 minutes)
+   5_1_grt:   overflow 0 after 5 extra iterations, 23.51% of the resources, 382,072 um of wire (T9: 32.82%, 492,258 um, overflow 25)
+              after repair: setup +1.4 ps, hold +5.6 ps, utilization 49.9%
+
+The west pins above the SRAM column and the deeper band removed the
+overflow, and the wire came back to T6's length. The top was then built by
+make against L7's final views (run T11).
+
+Sign-off of L7 (``signoff run signoff/hru_lane.toml --record``) gave SIGNOFF
+PASS with 28 checks passed, the die-area goal among them:
+
+::
+
+   setup func SS +57.8 ps   hold func FF +18.1 ps   hold shift FF +10.2 ps (L6: +1.9)
+   die 13,604.9 um2 (goal at most 13,700), power 66.1 mW, IR drop 0.52% (3.6 mV), 0 DRC, 28,036 placed cells
+   flow's final report on the same database: setup +59.8 ps, hold +18.1 ps (func)
+
+The flow's final report is now within 2 ps of sign-off in setup and equal
+in hold, against 78 ps apart in L6.
+
+The ECO script on L7 at 1,000 ps (``make lane-eco``) found no path to
+repair, with setup at +37.8 ps and hold at +18.1 ps, and swapped no cell.

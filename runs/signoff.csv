@@ -2,18 +2,18 @@ name,figure,value
 hru_lane,bench_stream_end_ns,28572
 hru_lane,bench_stream_start_ns,18925
 hru_lane,bench_vector_cycles,1859
-hru_lane,cell_area_um2,4041.85
-hru_lane,core_area_um2,13477.1
-hru_lane,die_area_um2,13834.7
+hru_lane,cell_area_um2,4116.77
+hru_lane,core_area_um2,13250.3
+hru_lane,die_area_um2,13604.9
 hru_lane,excepted_endpoints,4452
 hru_lane,exceptions,3
-hru_lane,hold_slack_ns,0.001919
+hru_lane,hold_slack_ns,0.01022
 hru_lane,period_ns,1.04
-hru_lane,power_mw,65.9867
-hru_lane,setup_slack_ns,0.079926
+hru_lane,power_mw,66.1154
+hru_lane,setup_slack_ns,0.057835
 hru_lane,synth_cells,26322
 hru_lane,timed_endpoints,14644
-hru_lane,wire_length_um,164599
+hru_lane,wire_length_um,179857
 hru_lane_1000,bench_stream_end_ns,28200
 hru_lane_1000,bench_stream_start_ns,18924
 hru_lane_1000,bench_vector_cycles,1859

@@ -1,13 +1,13 @@
 source flow/$::env(LEVEL)/setup.tcl
 set source_stage $::env(VIEW_SOURCE)
 set mode $::env(VIEW_MODE)
+load_stage $source_stage
+
+# the second stepping's top is timed with the lanes of their own ECO
 set eco [expr {[file tail $source_stage] eq "7_eco.odb"}]
 if {$eco && $level eq "hru"} {
-  dict for {corner lib} $block_libs {
-    dict set block_libs $corner build/hru_lane/eco/hru_lane_$corner.lib
-  }
+  set block_libs [dict replace $block_libs slow build/hru_lane/eco/hru_lane_slow.lib]
 }
-load_stage $source_stage
 
 # constraints of one mode for the integrator
 # The port budgets count from the mean clock arrival at the registers, so
