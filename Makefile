@@ -180,14 +180,23 @@ build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(call sour
 
 build/hru/1_scan.odb: $(LANE_VIEWS)
 
-# second stepping
-# The timing ECO to 1,000 ps starts from each level's signed-off database
-# and writes its own database, views and GDS under eco/.
-build/%/eco/7_eco.odb: build/%/6_final.odb $(call source_stamps,eco/timing_1000.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
-	@mkdir -p build/$*/eco
-	$(call run_stage,$*,7_eco,eco/timing_1000.tcl)
+# timing ECOs
+# The top's first stepping is closed at 1,040 ps by Vt swaps on its final
+# database, under close/. The timing ECO to 1,000 ps starts from each
+# level's signed-off database and writes its own database, views and GDS
+# under eco/.
+ECO_DEPS = $(call source_stamps,eco/timing_swap.tcl flow/$(1)/setup.tcl flow/common/procs.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc)
 
-build/hru/eco/7_eco.odb: build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib
+build/hru/close/6_final.odb: build/hru/6_final.odb $(call ECO_DEPS,hru)
+	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_final ECO_PERIOD=1040 $(call run_stage,hru,7_close,eco/timing_swap.tcl)
+
+build/hru/close/6_final.def build/hru/close/6_final.v build/hru/close/6_final.spef: build/hru/close/6_final.odb ;
+
+build/hru_lane/eco/7_eco.odb: build/hru_lane/6_final.odb $(call ECO_DEPS,hru_lane)
+	ECO_SOURCE=6_final.odb ECO_DIR=eco ECO_NAME=7_eco ECO_PERIOD=1000 $(call run_stage,hru_lane,7_eco,eco/timing_swap.tcl)
+
+build/hru/eco/7_eco.odb: build/hru/close/6_final.odb $(call ECO_DEPS,hru) build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib
+	ECO_SOURCE=close/6_final.odb ECO_DIR=eco ECO_NAME=7_eco ECO_PERIOD=1000 $(call run_stage,hru,7_eco,eco/timing_swap.tcl)
 
 build/%/eco/7_eco.def build/%/eco/7_eco.v build/%/eco/7_eco.spef: build/%/eco/7_eco.odb ;
 
@@ -206,6 +215,14 @@ build/hru/eco/7_eco.gds: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lan
 
 build/%/eco/7_eco.gds: build/%/eco/7_eco.def
 	$(call stream_gds,$*,$<,$@)
+
+build/hru/close/6_final.gds: BLOCK_LEFS := build/hru_lane/hru_lane.lef
+build/hru/close/6_final.gds: BLOCK_GDS := build/hru_lane/6_final.gds
+build/hru/close/6_final.gds: build/hru/close/6_final.def build/hru_lane/6_final.gds
+	$(call stream_gds,hru,$<,$@)
+
+build/hru/close/6_final_layout.png: build/hru/close/6_final.gds $(call source_stamps,scripts/flow/gds_image.py)
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/hru/logs/6_close_layout_image.log 2>&1
 
 build/%/eco/7_eco_layout.png: build/%/eco/7_eco.gds $(call source_stamps,scripts/flow/gds_image.py)
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/$*/logs/7_layout_image.log 2>&1
@@ -228,14 +245,14 @@ top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_
 # lane's, one corner a session.
 TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru.func.sdc constraints/hru.common.sdc)
 
-build/hru/hru.lef build/hru/hru_slow.lib &: build/hru/6_final.odb $(TOP_VIEW_DEPS)
-	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=slow $(call run_stage,hru,views_slow,scripts/flow/write_abstract.tcl)
+build/hru/close/hru.lef build/hru/close/hru_slow.lib &: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=slow $(call run_stage,hru,views_slow,scripts/flow/write_abstract.tcl)
 
-build/hru/hru_typical.lib: build/hru/6_final.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
-	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=typical $(call run_stage,hru,views_typical,scripts/flow/write_abstract.tcl)
+build/hru/close/hru_typical.lib: build/hru/close/6_final.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=typical $(call run_stage,hru,views_typical,scripts/flow/write_abstract.tcl)
 
-build/hru/hru_fast.lib: build/hru/6_final.odb $(TOP_VIEW_DEPS)
-	ABSTRACT_SOURCE=6_final.odb ABSTRACT_CORNER=fast $(call run_stage,hru,views_fast,scripts/flow/write_abstract.tcl)
+build/hru/close/hru_fast.lib: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
+	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=fast $(call run_stage,hru,views_fast,scripts/flow/write_abstract.tcl)
 
 build/hru/eco/hru.lef build/hru/eco/hru_slow.lib &: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru,eco_views_slow,scripts/flow/write_abstract.tcl)
@@ -270,8 +287,8 @@ build/handoff/hru_lane/1040/SHA256SUMS: build/hru_lane/6_final.gds $(LANE_VIEWS)
 build/handoff/hru_lane/1000/SHA256SUMS: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru_lane,$(@D),eco/7_eco,eco/)
 
-build/handoff/hru/1040/SHA256SUMS: build/hru/6_final.gds build/hru/hru.lef build/hru/hru_slow.lib build/hru/hru_typical.lib build/hru/hru_fast.lib build/hru/6_final.v $(HANDOFF_SDC_DEPS)
-	$(call handoff,hru,$(@D),6_final,)
+build/handoff/hru/1040/SHA256SUMS: build/hru/close/6_final.gds build/hru/close/hru.lef build/hru/close/hru_slow.lib build/hru/close/hru_typical.lib build/hru/close/hru_fast.lib build/hru/close/6_final.v $(HANDOFF_SDC_DEPS)
+	$(call handoff,hru,$(@D),close/6_final,close/)
 
 build/handoff/hru/1000/SHA256SUMS: build/hru/eco/7_eco.gds build/hru/eco/hru.lef build/hru/eco/hru_slow.lib build/hru/eco/hru_typical.lib build/hru/eco/hru_fast.lib build/hru/eco/7_eco.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru,$(@D),eco/7_eco,eco/)
@@ -293,7 +310,7 @@ lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png build/hru_lane
 top-place: build/hru/3_place.odb build/hru/3_place.png
 top-cts: build/hru/4_cts.odb
 top-route: build/hru/5_2_route.odb
-top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png
+top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png build/hru/close/6_final.gds build/hru/close/6_final_layout.png
 
 # CI holds the lane through global placement to its floorplan and scan targets.
 ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py
@@ -309,9 +326,11 @@ clean-top:
 	rm -rf build/hru
 
 # flat timing across both levels, from their final netlists and parasitics
-flat-timing: build/hru/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
+flat-timing: build/hru/close/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
 	for mode in func shift; do \
-	  FLAT_MODE=$$mode REPORT_DIR=build/flat_timing sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
+	  FLAT_MODE=$$mode REPORT_DIR=build/flat_timing \
+	    TOP_NETLIST=build/hru/close/6_final.v TOP_SPEF=build/hru/close/6_final.spef \
+	    sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
 	done
 
 # the same at 1,000 ps, from both levels' ECO netlists and parasitics

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/hru/1_synth.v"
-odb = "build/hru/6_final.odb"
-gds = "build/hru/6_final.gds"
+odb = "build/hru/close/6_final.odb"
+gds = "build/hru/close/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,7 +25,7 @@ gds = "build/hru_lane/eco/7_eco.gds"
 lib = { slow = "build/hru_lane/eco/hru_lane_slow.lib", typical = "build/hru_lane/eco/hru_lane_typical.lib", fast = "build/hru_lane/eco/hru_lane_fast.lib" }
 
 [frozen]
-start = "build/hru/6_final.odb"
+start = "build/hru/close/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO may only swap cells for faster flavours of the same footprint; the netlist function, floorplan, pins and clock tree of the first stepping stay"
 

@@ -42,18 +42,18 @@ step signoff_hru_1000 signoff_level hru_1000
 step scan_shift_lane python3 scripts/checks/scan_shift.py --level hru_lane \
   --netlist build/hru_lane/6_final.v --chains build/hru_lane/reports/scan_chains.txt
 step scan_shift_top python3 scripts/checks/scan_shift.py --level hru \
-  --netlist build/hru/6_final.v --chains build/hru/reports/scan_chains.txt \
+  --netlist build/hru/close/6_final.v --chains build/hru/reports/scan_chains.txt \
   --lane-netlist build/hru_lane/6_final.v --lane-chains build/hru_lane/reports/scan_chains.txt
 step four_state_lane python3 scripts/checks/four_state_reset.py --level hru_lane \
   --netlist build/hru_lane/6_final.v
 step four_state_top python3 scripts/checks/four_state_reset.py --level hru \
-  --netlist build/hru/6_final.v --lane-netlist build/hru_lane/6_final.v
+  --netlist build/hru/close/6_final.v --lane-netlist build/hru_lane/6_final.v
 step slvt_share openroad -python -exit scripts/checks/slvt_share.py \
-  --design build/hru/6_final.odb --lane build/hru_lane/6_final.odb --max-pct 28
+  --design build/hru/close/6_final.odb --lane build/hru_lane/6_final.odb --max-pct 28
 step utilization_lane openroad -python -exit scripts/checks/utilization.py \
   --design build/hru_lane/6_final.odb --target 54
 step utilization_top openroad -python -exit scripts/checks/utilization.py \
-  --design build/hru/6_final.odb --target 52
+  --design build/hru/close/6_final.odb --target 52
 step flat_timing make flat-timing
 step flat_timing_bad_input tests/checks/flat_timing_bad_input.sh
 
