@@ -566,12 +566,19 @@ Second stepping
 The second stepping runs ``clk`` at 1,000 ps. It is a timing ECO on each
 level's signed-off database of the first stepping, in which the netlist
 function, floorplan, pins, macros, power grid and clock tree stay as they
-are. Each round is a script (``eco/timing_1000.tcl``) that reads the routed
-database and its extracted wires at the new period and swaps cells on
-failing paths for a faster threshold-voltage flavour of the same function.
-The flavours of a cell share its outline and pins, so placement and routing
-stand and only the GDS is written again. The script fails when a round has
-touched more than 4% of the level's instances.
+are. Each round is a script (``eco/timing_swap.tcl``) that reads the routed
+database and its extracted wires at the new period and moves every cell on
+the worst path to each endpoint within 5 ps one threshold-voltage flavour
+faster (RVT to LVT, LVT to SLVT), then times the design again, until no
+endpoint is within the margin. The flavours of a cell share its outline and
+pins, so placement and routing stand and only the GDS is written again.
+The script fails when a round has touched more than 4% of the level's
+instances.
+
+The same script closes the top's first stepping at 1,040 ps on its final
+database, where detailed routing can leave a few picoseconds on the ring
+crossing, and that closed database is the one signed off and the start of
+the second stepping.
 
 The lanes are taken first, and the top's round reads the lanes' new timing
 views. Each level's ECO has its own sign-off configuration with the same

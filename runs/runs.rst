@@ -849,3 +849,59 @@ in hold, against 78 ps apart in L6.
 
 The ECO script on L7 at 1,000 ps (``make lane-eco``) found no path to
 repair, with setup at +37.8 ps and hold at +18.1 ps, and swapped no cell.
+
+T11: the top against L7, closed at 1,040 ps by Vt swaps
+-------------------------------------------------------
+
+T11 is the top of commit d22cb5c built by make on 8 threads against L7's
+final views, with the floorplan that T10 judged:
+
+::
+
+   outline 283.824 x 253.260 um (71,881 um2), band 31.9 um, west column 28.9 um
+   placement: setup +94.2 ps (ideal clocks)
+   clock tree: mean register arrival 369.1 ps, lane insertion 212.4 ps (from L7's slow view)
+               u_lane0..3 tapped at 145.4 to 209.3 ps against 156.7 ps; 1 port register given a buffer
+               setup +10.8 ps at 1,040 ps, -11.2 ps at 1,000 ps, 377 hold buffers, utilization 48.5%
+   5_1_shift: 1,013 scan inputs given a delay cell, 103 delay chains (the ring chain), 437 hold buffers, hold +9.0 ps
+   5_1_grt:   overflow 0 after 2 extra iterations, 23.23% of the resources
+              after repair: setup +3.6 ps, hold +11.4 ps, utilization 49.8%
+   5_2_route: 0 violations (62 minutes)
+   final:     setup -14.3 ps (TNS -163.5 ps, 42 endpoints), hold +4.8 ps
+
+Detailed routing took 18 ps from the ring-to-core crossing, whose paths
+(``req_addr[2]_reg`` to ``resp_data[*]_reg``, bound by the crossing's
+one-period maximum delay) pass through two HB4 delay cells that hold repair
+put on a ring-domain register's output:
+
+::
+
+   req_addr[2]_reg/QN 81.7  hold5214 (HB4xp67) 125.7  place3449 53.1  hold5215 (HB4xp67) 191.4 ... resp_data[0]_reg/D 1035.4
+   max_delay 1040.0, setup 18.9, slack -14.3 ps
+
+The stage that closes it works on the routed database and changes only
+cell flavours, as the second stepping's ECO does. The resizer's own swap
+move crashed there (signal 11 in ``grt::GlobalRouter::addDirtyNet`` from
+``odb::dbInst::swapMaster``, through the global router's database
+callback), while ``replace_cell`` on the same database did not, so
+``eco/timing_swap.tcl`` now makes the swaps itself: each pass moves every
+cell on the worst path to each endpoint within 5 ps one flavour faster
+(RVT to LVT, LVT to SLVT) and times again. Make runs it as the top's
+closing stage (build/hru/close), which sign-off reads:
+
+::
+
+   7_close (1,040 ps): pass 1: 42 paths within 5 ps, 112 cells one flavour faster, setup +25.6 ps, hold +4.8 ps
+                       swapped 112 of 46,411 instances (0.24%)
+   7_eco (1,000 ps, from the closed database): setup +3.6 ps before, 8 cells in one pass, +24.1 ps after
+
+Sign-off of T11 (``signoff run signoff/hru.toml --record``): SIGNOFF FAIL,
+24 passed. DRC, LVS, IR drop (VDD 0.92%, VSS 0.95%, with each lane at L7's
+66.1 mW), power, bench, gate-level bench, mutants and coverage pass. Open:
+7 slew pins (worst 0.368 ns against 0.32), shift hold at FF -3.1 ps on 11
+scan inputs, port skew 55.2 ps against 52 ps. Failed only on pending rows
+that this run showed to be fixed (macros, levels, record), which are now
+removed. The 1,000 ps run (T11-ECO, 8 swaps) gave the same three misses and
+an open levels check, since the lane's 1,000 ps run is OPEN on its tool
+items; its frozen check and both goals pass. Flat timing on T11 with L7
+fails the global hold into lane 3 by 153.6 ps (signoff/pending).

@@ -1,0 +1,219 @@
+Pyrenees-HRU integration notes
+==============================
+
+``hru`` is a hard block for the chip team that places sixteen of them, one
+beside each matrix-engine cluster. It is delivered in two steppings: the
+databases and GDS at 1,040 ps, and the timing ECO of the same layout at
+1,000 ps. This note gives what the chip needs to place, connect, clock,
+power and test the block. The function at the ports is in the interface
+document, and the derivations behind the floorplan, clocks and budgets are in
+the specification.
+
+Views
+-----
+
+``make handoff`` writes the first stepping's views and ``make handoff-eco``
+the second's, under build/handoff/LEVEL/PERIOD, each folder with a list of
+checksums (SHA256SUMS). None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``hru.gds``
+     - the layout with the four lanes' layouts merged; the SRAMs are empty
+       cells of the kit's ``fakeram_256x64``
+   * - ``hru.lef``
+     - abstract: outline, pins, and every layer up to M7 blocked except at
+       the pins
+   * - ``hru_slow.lib``, ``hru_typical.lib``, ``hru_fast.lib``
+     - timing at SS, TT and FF, each written in a session with one corner
+       loaded, without the input drivers
+   * - ``hru.v``
+     - the final netlist, with the lanes as instances of ``hru_lane``
+   * - ``hru.spef``
+     - the top's extracted wires; the lanes' are in their own folder
+   * - ``hru.func.sdc``, ``hru.shift.sdc``
+     - the constraints of each mode with every number resolved, as timed at
+       sign-off
+
+The lane's folder holds the same views of ``hru_lane``, which the top's GDS
+and netlist already contain. The chip needs them only for flat timing.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 283.824 x 253.260 um with the origin at the
+south-west corner. The four lanes stand in a row along the south edge under
+a band of top logic along the north edge, and the four mask SRAMs stand in a
+column at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - span
+   * - north
+     - M5
+     - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``[127]``, ``in_first``,
+       ``in_last``, ``in_hdr[0]`` to ``[15]``, ``out_valid``, ``out_ready``,
+       ``out_data[0]`` to ``[127]``, ``out_addr[0]`` to ``[10]``,
+       ``out_last``, from west to east
+     - 290 pins spread evenly from x = 2.0 um to 281.8 um (0.965 um apart)
+   * - west
+     - M6
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``, ``scan_en``, ``test_mode``,
+       ``scan_in[0]`` to ``[20]``, ``scan_out[0]`` to ``[20]``, from north
+       to south
+     - 82 pins spread evenly from y = 251.3 um down to 175.8 um, above the
+       SRAM column
+   * - south, east
+     - none
+     - no signal pins
+     -
+
+The north edge follows the staging buffer's order, input, header and output,
+each bus from bit 0 at the west, so the neighbours' wires need not cross.
+Neighbouring blocks of the ring abut at the west edge or are joined there.
+
+Routing layers and keep-outs
+----------------------------
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its supply. Its
+abstract blocks every layer that the block uses over the whole outline,
+except at the pins, so the chip routes no wire across it. Every input pin
+drives one buffer inside the block and every output pin is driven by one,
+and the budgets below hold for an outside driver as strong as
+``BUFx2_ASAP7_75t_R`` and a load of up to 10 fF at each pin.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 1,040 ps (1,000 ps in the second stepping)
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps, 300 ps
+
+The budgets are shares of the period taken outside the block. Each counts
+from the mean clock arrival at the block's registers, not from the clock
+pin, because the block's clock tree delays every register by about the
+insertion delay that its Liberty view gives. The chip's tree therefore
+balances ``clk`` at the pin so that the block's registers and the
+neighbour's registers see the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``in_*`` (stream and header)
+     - 40% of ``clk`` outside, input and output
+     - 40% of the 10 ns period
+   * - ``out_*``
+     - 45% of ``clk`` outside
+     - 45% of the 10 ns period
+   * - ``ring_*`` data and valid
+     - 50% of ``ring_clk``
+     - 50% of ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - false: ``scan_en`` is 0
+     - 50% of the 10 ns period
+   * - ``rst_n``, ``ring_rst_n``
+     - one period at most, from the pin to the first synchronizer stage
+     - held released by case analysis
+
+Hold at every port is met with an outside delay of zero.
+
+Resets
+------
+
+Both resets are synchronous to their own clock, active low, and must last at
+least 8 cycles of ``clk`` and 4 of ``ring_clk``, with both clocks running.
+Each enters only the first stage of its two-stage synchronizer. No port
+takes a transfer while the logic behind it is in reset, and ``in_ready`` and
+``out_valid`` stay low for three cycles after ``rst_n`` rises. The order of
+the two resets is free. After a core reset the ingress waits for a beat with
+``in_first``. The interface document gives what each reset clears and
+keeps.
+
+Output tiles
+------------
+
+Each output beat is a tile of two rows and four columns of the result, taken
+as an R x 4C matrix, and ``out_addr`` is the tile's index in column-major
+order. The neighbour writes the tile at that address, and the interface
+document gives the element index of every ``out_data`` bit. Tiles of a
+vector leave in increasing address order, and vectors in arrival order.
+
+Scan
+----
+
+Every flip-flop but the synchronizers' first stages is a scan flop, in 21
+chains. In ``shift`` both clocks run at 10 ns with ``scan_en`` and
+``test_mode`` at 1, and the resets held released. ``test_mode`` bypasses the
+reset synchronizers. The scan flop has an inverting output, so a chain of an
+odd number of flops inverts the pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chain
+     - clock
+   * - ``scan_in[4l + i]``, ``scan_out[4l + i]`` (lane l, i = 0 to 3)
+     - chain i of lane l
+     - ``clk``
+   * - ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
+     - the top's four core chains
+     - ``clk``
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - the ring chain
+     - ``ring_clk``
+
+The chain lengths are those of the final netlists, in
+build/LEVEL/reports/scan_chains.txt, and the scan shift check runs a pattern
+through every chain of the final netlists.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on M9 straps 1.6 um wide at a
+21.6 um pitch across the whole outline, with M8 below. The chip connects its
+M9 or bumps to those straps. Inside, M7 straps at an 8.64 um pitch reach
+every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
+
+The static IR drop, with each SRAM at 4 mW and each lane at the power of
+its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.95% on
+VSS at the top (run T11) and 0.52% and 0.47% inside a lane (run L7), within
+the shares of 2% and 1%. Their sum, 1.44% and 1.42%, bounds each rail's
+drop from the block's straps to any cell.
+
+Caveats
+-------
+
+* The SRAMs' only timing view is typical. Their paths carry a 10% derate at
+  every corner, and every figure that rests on them is an estimate.
+* The SRAMs have no layout in the kit, so their cells in the GDS are empty,
+  and DRC and LVS stop at their pins.
+* LVS traces metal to the cells' pins and extracts no devices.
+
+The figures here come from runs L7 and T11. The top is not signed off: its
+open items and the flat timing miss on the global hold path are listed in
+signoff/pending.

@@ -12,54 +12,53 @@ and the adder-subtractor array.
 
 ![routed top with its four lanes](runs/hru_final.png)
 
-The design is not signed off. Both levels have been routed to GDS at full
-size on their designed floorplans. The lane gives SIGNOFF PASS at 1,040 ps
-(run L6) and passes every timing check at 1,000 ps with no change (its ECO
-run, L6-ECO), where only the ECO's frozen-layout check and its 4% goal stay
-open, because the tool cannot compare a layout that did not change. The top
-was last signed off in run T6, on the flow before this one, and missed
-1,040 ps on one clock crossing and in shift. Its rebuild with the new shift
-stage and balanced lanes (T8) failed in global route: the shift stage's delay
-cells, which make up for a clock tree whose free branch arrives up to 280 ps
-after the gated one at FF, crowded the west strip. With the gated branch now built
-apart from the free one, the branches' mean arrivals lie 34 ps apart instead
-of 83 ps and the shift stage chains only the ring chain's 103 scan inputs
-(T9). T9's global route still needed extra iterations to clear overflow
-when this session ended, so the core's height, 6 um less than T6's, is
-the next thing to settle, then the top's sign-off runs at both steppings. The misses are
-listed in signoff/pending.
+The design is not signed off. The lane gives SIGNOFF PASS at 1,040 ps at
+its locked outline (run L7), and passes every timing check at 1,000 ps with
+no change (its ECO run), where only the ECO's frozen-layout check and its 4%
+goal stay open, because the tool cannot compare a layout that did not
+change. The top (T11) routes with no overflow and no routing violation,
+meets setup at 1,040 ps after a closing stage of 112 Vt swaps and at
+1,000 ps after 8 more, and passes DRC, LVS and IR drop with each lane at its
+own measured power. Its sign-off runs at both steppings are open on three
+small items: 7 pins over the slew limit, shift hold at FF 3.1 ps short on 11
+scan inputs, and port skew of 55 ps against 52 ps on 16 to 22 input-stream
+registers. Flat timing across both levels fails the global hold path into
+lane 3's clock gates by 154 ps, which neither level's own timing sees. The
+misses, with their causes, are listed in signoff/pending.
 
 ## Targets and results
 
-Figures are at SS with 5% derates and 30 ps of setup uncertainty. Sign-off
-figures come from `signoff run` on the routed databases, with parasitics that
-it extracts itself. Paths through the SRAMs rest on their typical-only model
-and are estimates. Each run is recorded in runs/runs.rst.
+Figures are at SS with 5% derates and 30 ps of setup uncertainty, from
+`signoff run` on the routed databases (with parasitics that it extracts
+itself) unless the row says otherwise. Paths through the SRAMs rest on their
+typical-only model and are estimates. Each run is recorded in runs/runs.rst
+with the commit it was built from; L7 was built by make from commits
+7ef6c7e and d22cb5c, T11 from d22cb5c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +79.9 ps, hold +18.2 ps in operation and +1.9 ps in shift; top (T6, previous flow): setup -133 ps on 88 endpoints of the ring-to-core crossing, shift misses on the ring paths | L6, T6 |
-| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: every timing check passes with no change (0 of 26,974 instances swapped); top: not yet run on a routed database of this flow | L6-ECO |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.2% after its clock tree (T8), 0.21% in T6 | L6, T6, T8 |
-| utilization of the final database | lane 54%, top 52% | lane 52.1%; top 52.8% after its clock tree (T8, the flow's report), 48.3% in T6 | L6, T6, T8 |
-| outlines | rectangles, top about 1.2:1 | lane 62.64 x 220.86 um, top 289.44 x 248.94 um (1.16:1) | L6, T8 |
-| channels between lanes | at most 12 um | 1.73 um, no rows | T6, T8 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L6, T6 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane 0.57%; top 0.78% on VDD in T6, with the lanes taken at 0 mW, so not judged | L6, T6 |
-| DRC and LVS | no class of error beyond a stock block's | both pass at the lane and passed at the top in T6; the deck runs on its default share of windows, and markers in rules that stock blocks break too are not judged; LVS traces metal to the cells' pins with no device extraction | L6, T6 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 26,966 placed; top 43,324 after scan replacement and 46,048 after its clock tree (T8) | L6, T8 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L6, T8 |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L7 sign-off |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup met (+25.6 ps in the closing stage's report), func hold met, shift hold -3.1 ps at FF on 11 scan inputs | L7, T11 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup met with 8 swaps after the 112 of its closing stage (0.26% of 46,411 in all), shift hold -3.1 ps as at 1,040 ps | L7-ECO, T11-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; 0.01% over all levels (23 of 158,547 cells) | L7, T11 |
+| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 49.8% (own check, within 3 points) | L7, T11 |
+| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L7, T11 |
+| channels between lanes | at most 12 um | 1.728 um, no rows | T11 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L7, T11 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW; worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L7, T11 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows, markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L7, T11 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 46,411 placed instances of its own; 158,547 over all levels | L7, T11 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L7, T11 |
 | coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
 | mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps; lane at 1,000 ps open on two tool items; top open (signoff/pending) | L6, L6-ECO, T6 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top OPEN at both steppings (signoff/pending) | L7, L7-ECO, T11, T11-ECO |
 
 The top is 2.7 times the planned cell count of its own logic. In a synthesis
 of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
 with normalization and rounding, came to about 19,800 cells before their
 extra pipeline stage, and the eight-tile egress FIFO to about 5,300. The
 design was neither padded nor cut to meet the estimate, and the north band is
-25.4 um deep instead of about 12 um as a result.
+31.9 um deep instead of about 12 um as a result.
 
 ## RTL freeze
 
@@ -105,11 +104,11 @@ final netlists and runs in `make signoff`.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L6) | passes in T6, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (simulation 36 min) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L6) | passes (T6) |
-| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L6, L6-ECO) | passes, 0.21% (0.07% over all levels, T6) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 52.1% (L6) | fails, 48.3% against 49% to 55% (T6); T8 failed in global route |
-| flat timing across both levels, one mode a session, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | failed in T6 (the crossing paths, and the lanes' registers 210 ps after the top's); not run on L6 with a routed top of this flow. Its bad-input test passes |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T11, simulation 21 min) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L7) | passes (T11) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L7, L7-ECO) | passes, 0.01% over all levels at 1,040 ps and 0.02% at 1,000 ps (T11, T11-ECO) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L7) | passes, 49.8% (T11) |
+| flat timing across both levels, one mode a session, with the global hold path and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | fails on T11 with L7: func SS setup -153.6 ps on the global hold into lane 3's clock gates, shift FF hold -7.1 ps on 7 ingress scan hops; func hold and shift setup pass. Not run at 1,000 ps. Its bad-input test passes |
 
 ## Documents
 
@@ -148,8 +147,9 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
-| `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged |
-| `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_1000.tcl` on each level's final database at 1,000 ps, with its own database, GDS and, for the lane, views |
+| `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing Vt-swap stage at 1,040 ps (build/hru/close), which is signed off |
+| `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
+| `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
 | `make signoff` | both steppings of every level from a clean checkout to GDS, `signoff run` on each level and stepping, then the own checks; hours, outside CI |
 
