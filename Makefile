@@ -126,7 +126,7 @@ build/%/5_2_route.odb: build/%/5_1_grt.odb $(call source_stamps,flow/common/deta
 build/%/6_final.odb: build/%/5_2_route.odb $(call source_stamps,flow/common/final.tcl flow/%/setup.tcl flow/common/procs.tcl constraints/%.func.sdc constraints/%.common.sdc)
 	$(call run_stage,$*,6_final,flow/common/final.tcl)
 
-build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 # GDS
 # KLayout reads the DEF with the kit's LEFs and replaces each cell by its
@@ -167,9 +167,9 @@ build/%/3_place.png: build/%/3_place.odb $(call source_stamps,scripts/flow/save_
 # final database and extracted wires, one corner a session. An earlier
 # stage can be named for a quick look at the top, with estimated figures.
 LANE_VIEW_SOURCE ?= 6_final.odb
-LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
+LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
 
-build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=slow $(call run_stage,hru_lane,views_slow,scripts/flow/write_abstract.tcl)
 
 build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
@@ -200,7 +200,7 @@ build/hru/eco/7_eco.odb: build/hru/close/6_final.odb $(call ECO_DEPS,hru) build/
 
 build/%/eco/7_eco.def build/%/eco/7_eco.v build/%/eco/7_eco.spef: build/%/eco/7_eco.odb ;
 
-build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib &: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_clock.txt build/hru_lane/eco/hru_lane_slow.lib &: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru_lane,eco_views_slow,scripts/flow/write_abstract.tcl)
 
 build/hru_lane/eco/hru_lane_typical.lib: build/hru_lane/eco/7_eco.odb $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
@@ -245,7 +245,7 @@ top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_
 # lane's, one corner a session.
 TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru.func.sdc constraints/hru.common.sdc)
 
-build/hru/close/hru.lef build/hru/close/hru_slow.lib &: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
+build/hru/close/hru.lef build/hru/close/hru_clock.txt build/hru/close/hru_slow.lib &: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
 	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=slow $(call run_stage,hru,views_slow,scripts/flow/write_abstract.tcl)
 
 build/hru/close/hru_typical.lib: build/hru/close/6_final.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
@@ -254,7 +254,7 @@ build/hru/close/hru_typical.lib: build/hru/close/6_final.odb $(TT_LIBS) $(TOP_VI
 build/hru/close/hru_fast.lib: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
 	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=fast $(call run_stage,hru,views_fast,scripts/flow/write_abstract.tcl)
 
-build/hru/eco/hru.lef build/hru/eco/hru_slow.lib &: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
+build/hru/eco/hru.lef build/hru/eco/hru_clock.txt build/hru/eco/hru_slow.lib &: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru,eco_views_slow,scripts/flow/write_abstract.tcl)
 
 build/hru/eco/hru_typical.lib: build/hru/eco/7_eco.odb $(TT_LIBS) $(TOP_VIEW_DEPS)
@@ -269,13 +269,14 @@ define handoff
 	cp build/$(1)/$(3).gds $(2)/$(1).gds
 	cp build/$(1)/$(4)$(1).lef $(2)/$(1).lef
 	for corner in slow typical fast; do cp build/$(1)/$(4)$(1)_$$corner.lib $(2)/$(1)_$$corner.lib || exit 1; done
+	cp build/$(1)/$(4)$(1)_clock.txt $(2)/$(1)_clock.txt
 	cp build/$(1)/$(3).v $(2)/$(1).v
 	cp build/$(1)/$(3).spef $(2)/$(1).spef
 	for mode in func shift; do \
 	  VIEW_SOURCE=$(3).odb VIEW_MODE=$$mode VIEW_OUT=$(2)/$(1).$$mode.sdc \
 	    $(call run_stage,$(1),handoff_$(notdir $(2))_$$mode,scripts/flow/write_sdc.tcl) || exit 1; \
 	done
-	cd $(2) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib \
+	cd $(2) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_clock.txt \
 	  $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc > SHA256SUMS
 endef
 

@@ -54,6 +54,20 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {scan_out[20]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[20]}]
 
+# global hold into the lanes
+# The hold register reaches every lane's read-side clock-gate enables in one
+# cycle. The lane's constraints grant the top 40% of the period less setup
+# uncertainty, from the mean clock arrival to the lane's pin. The lane's
+# timing views leave out the enable checks of its clock gates, so the top
+# keeps its share by a path delay from the register to the buffer that the
+# flow puts beside each lane's pin; that buffer and its short wire to the pin
+# come out of the 5% kept for skew. The buffers exist from placement on.
+set lane_hold_buffers [get_pins -quiet lanebuf_u_lane*_hold/A]
+if {[llength $lane_hold_buffers]} {
+  set_max_delay -ignore_clock_latency [expr {0.40 * ($clk_period - 30)}] \
+    -from [get_pins hold_reg/CLK] -to $lane_hold_buffers
+}
+
 # crossings between the core and ring clocks
 # Requests and responses cross by a toggle handshake through two-stage
 # synchronizers, with their data held stable until acknowledged, and each

@@ -29,7 +29,12 @@ checksums (SHA256SUMS). None of them is kept in the repository.
        the pins
    * - ``hru_slow.lib``, ``hru_typical.lib``, ``hru_fast.lib``
      - timing at SS, TT and FF, each written in a session with one corner
-       loaded, without the input drivers
+       loaded, from the final stage's extracted wires, and without the
+       input drivers (the clock port's driver would be counted into every
+       arc); the input pins' capacitance includes the wires behind them
+   * - ``hru_clock.txt``
+     - the mean clock latency of the block's registers from its clock pin
+       at SS, for balancing the chip's tree
    * - ``hru.v``
      - the final netlist, with the lanes as instances of ``hru_lane``
    * - ``hru.spef``
@@ -40,6 +45,12 @@ checksums (SHA256SUMS). None of them is kept in the repository.
 
 The lane's folder holds the same views of ``hru_lane``, which the top's GDS
 and netlist already contain. The chip needs them only for flat timing.
+The lane's ``hru_lane_clock.txt`` is what the top's tree aims the lanes'
+clock pins by.
+
+A view leaves out the enable checks of the block's clock gates: the top's
+global hold, which reaches the lanes' read-side gates, is kept by a path
+delay in the top's constraints and judged in full only by flat timing.
 
 Outline and pins
 ----------------

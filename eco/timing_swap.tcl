@@ -93,6 +93,84 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   if {$moved == 0} break
 }
 
+# slew
+# Hold repair's delay cells drive weakly, and detailed routing lengthened
+# some of their nets past the slew limit at SS (7 pins up to 0.368 ns
+# against 0.32 in run T11). The driver of each pin within 5% of its limit is
+# moved one flavour faster, which keeps its footprint. A swap that leaves
+# hold through the cell negative at either corner is taken back.
+proc slew_report {} {
+  set file_name [report_path $::eco_dir/eco_slew_check.txt]
+  report_check_types -max_slew -violators -digits 3 > $file_name
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
+}
+
+proc hold_through {cell} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -through [get_pins $cell/*] -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+report_check_types -max_slew -digits 3 > [report_path $eco_dir/eco_slew_before.txt]
+set slew_limit {}
+set file [open [report_path $eco_dir/eco_slew_before.txt]]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> slew_limit]} break
+}
+close $file
+if {$slew_limit eq {}} {
+  error "no slew limit in the slew report"
+}
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+set slew_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  set drivers {}
+  foreach item [slew_report] {
+    set pin [get_pins [lindex $item 0]]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+    set faster [faster_flavour $master]
+    if {$faster eq ""} continue
+    replace_cell $name $faster
+    set hold [hold_through $name]
+    if {$hold ne {} && $hold < 0} {
+      replace_cell $name $master
+      puts [format "%s kept as %s: hold through it would be %.1f ps" $name $master $hold]
+      continue
+    }
+    incr moved
+  }
+  incr slew_swaps $moved
+  puts [format "slew pass %d: %d pins within 5%% of the limit, %d drivers one flavour faster" \
+    $pass [llength [slew_report]] $moved]
+  if {$moved == 0} break
+}
+set_max_transition $slew_limit [current_design]
+puts [format "slew: %d driver swaps, %d pins over the limit of %.0f ps left" \
+  $slew_swaps [llength [slew_report]] $slew_limit]
+report_check_types -max_slew -digits 3 > [report_path $eco_dir/eco_slew_after.txt]
+
 set swapped 0
 set swaps [open [report_path $eco_dir/eco_swaps.txt] w]
 foreach inst [$block getInsts] {

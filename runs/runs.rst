@@ -905,3 +905,38 @@ removed. The 1,000 ps run (T11-ECO, 8 swaps) gave the same three misses and
 an open levels check, since the lane's 1,000 ps run is OPEN on its tool
 items; its frozen check and both goals pass. Flat timing on T11 with L7
 fails the global hold into lane 3 by 153.6 ps (signoff/pending).
+
+L7-V: the lane's views written again, with their wires and no port driver
+-------------------------------------------------------------------------
+
+The closing notes of the sign-off tool (version 1.6d) warn that
+``write_timing_model`` counts the clock port's driving cell into every arc.
+Read for that, the view script of d22cb5c showed two faults, both measured
+on L7's final database at SS by hand, for diagnosis:
+
+::
+
+   clock port driver: clk (in) arrives at 21.8 ps at FF with set_drive 0 and without it;
+                      set_drive does not remove a driving cell
+   wires: the script extracted the wires in its own session, and they never reached the timer;
+          views without the driver but still without wires, against views from the final stage's SPEF:
+          hold pin capacitance 0.52 fF (23.08 fF), hold pin setup 57.1 / 69.5 ps (131.2 / 162.9 ps),
+          clock tree path 152.3 to 186.7 ps (207.4 to 262.7 ps); mean register latency 252.5 ps
+          T11's tree read an insertion of 212.4 ps from the view of d22cb5c, driver included
+
+Every top before this commit (T1 to T11) was therefore built against lane
+views without the lanes' own wires: its repair saw about 0.5 fF at each lane
+pin where the driver meets up to 23 fF, and T11's tree aimed the lanes'
+clock pins about 40 ps late (212.4 ps of insertion against the registers'
+mean of 252.5 ps). Timed with the new
+views, T11's closed database shows 44 lane input pins over the slew limit at
+SS (worst ``u_lane3/scan_in[0]``, 723 ps), which the sign-off run of T11
+did not see, since it reads the same views. This is also most of the cause
+of the flat-timing miss on the global hold: lane 3's input buffer took
+426 ps behind a shared BUFx3.
+
+The view script (commit of this record) now reads the SPEF that the final
+stage wrote, leaves ``set_driving_cell`` out while the constraints are read,
+and writes the lane's mean register latency beside the views
+(``hru_lane_clock.txt``, 252.5 ps), which the top's tree stage aims the lane
+pins by. The lane's layout and its sign-off are unchanged.

@@ -175,8 +175,9 @@ global_connect
 # Each lane gets a buffer driven from the tree net, among the nearest leaf
 # buffer's ancestors, that brings the lane's registers closest to the mean
 # arrival at the top's registers. The arrival at the lane's clock pin leaves
-# out the lane's own tree, which its view gives as the clock tree path, so
-# the pin is aimed that much earlier.
+# out the lane's own tree, so the pin is aimed earlier by the mean latency
+# of the lane's registers, which the lane's view session writes beside its
+# views.
 proc mean_register_arrival {} {
   set total 0.0
   set count 0
@@ -202,18 +203,18 @@ proc tree_ancestors {inst} {
   return $nets
 }
 
-proc lane_insertion {lib} {
-  set file [open $lib]
+proc lane_insertion {file_name} {
+  set file [open $file_name]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-    error "no clock tree path in $lib"
+  if {![regexp {mean_register_latency_ps ([0-9.]+)} $text -> insertion]} {
+    error "no mean register latency in $file_name"
   }
   return $insertion
 }
 
 set mean_arrival [mean_register_arrival]
-set insertion [lane_insertion [dict get $block_libs slow]]
+set insertion [lane_insertion [file dirname [dict get $block_libs slow]]/hru_lane_clock.txt]
 set target [expr {$mean_arrival - $insertion}]
 puts [format "mean register arrival %.1f ps, lane insertion %.1f ps" $mean_arrival $insertion]
 foreach lane $lanes {
@@ -248,9 +249,11 @@ foreach lane $lanes {
 
 # port registers
 # A register on a port path must be clocked within 5% of the period of the
-# mean arrival. Each one that the tree clocks more than 30 ps late gets a
+# mean arrival. Each one that the tree clocks more than 15 ps late gets a
 # buffer of its own, driven from the ancestor of its leaf whose arrival,
-# plus the leaf's own delay, comes closest to the mean.
+# plus the leaf's own delay, comes closest to the mean. Routed wires moved
+# registers up to 25 ps later than these placement wires, and with a 30 ps
+# threshold 16 port registers ended 52 to 55 ps late (run T11).
 proc net_arrival {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -280,7 +283,7 @@ foreach cell_name [lsort -unique $port_registers] {
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_pin [get_pins $cell_name/CLK]
   set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival - $mean_arrival <= 30.0} continue
+  if {$arrival - $mean_arrival <= 15.0} continue
   set iterm [$inst findITerm CLK]
   set leaf [[[$iterm getNet] getFirstOutput] getInst]
   if {![string match BUF* [[$leaf getMaster] getName]]} continue

@@ -18,6 +18,66 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 
 # scan chains, by location
 source scripts/flow/scan_stitch.tcl
+
+# lane inputs shared by several lanes
+# A net that reaches more than one lane gets a buffer beside each lane's
+# pin, so that each pin, and the wire inside the lane behind it, is driven
+# as the lane's own constraints assume: by a buffer at the pin. Shared, one
+# BUFx3 drove all four lanes' hold pins and the wires inside them, and in
+# flat timing the global hold reached lane 3's clock gates 154 ps late
+# (run T11). The clock pins are left to the tree.
+set block [ord::get_db_block]
+set lane_insts [find_instances {u_lane[0-3]}]
+if {[llength $lane_insts] != 4} {
+  error "expected 4 lanes, found [llength $lane_insts]"
+}
+set lane_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set lane_buffers 0
+foreach lane $lane_insts {
+  set lane_box [$lane getBBox]
+  foreach iterm [$lane getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name eq "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set lanes_on_net 0
+    foreach other [$net getITerms] {
+      if {[lsearch -exact $lane_insts [$other getInst]] >= 0} {
+        incr lanes_on_net
+      }
+    }
+    if {$lanes_on_net < 2} continue
+    # beside the pin, just outside the lane's edge that the pin lies on
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 1.5]
+    set height [ord::microns_to_dbu 0.27]
+    set width [ord::microns_to_dbu 1.0]
+    set edges [list \
+      [list [expr {$y - [$lane_box yMin]}] $x [expr {[$lane_box yMin] - $gap - $height}]] \
+      [list [expr {[$lane_box yMax] - $y}] $x [expr {[$lane_box yMax] + $gap}]] \
+      [list [expr {$x - [$lane_box xMin]}] [expr {[$lane_box xMin] - $gap - $width}] $y] \
+      [list [expr {[$lane_box xMax] - $x}] [expr {[$lane_box xMax] + $gap}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance buffer_x buffer_y
+    set name [string map {[ _ ] _} [plain_name $lane]_$pin_name]
+    set buffer [odb::dbInst_create $block $lane_buffer_master lanebuf_$name]
+    set lane_net [odb::dbNet_create $block lanenet_$name]
+    $iterm disconnect
+    $iterm connect $lane_net
+    [$buffer findITerm Y] connect $lane_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    incr lane_buffers
+  }
+}
+puts "lane input buffers on shared nets: $lane_buffers"
+if {$lane_buffers == 0} {
+  error "no lane input is shared, but the global hold reaches all four lanes"
+}
+global_connect
 estimate_parasitics -placement
 
 # Scan enable and test mode are constants in normal operation, so repair

@@ -20,5 +20,6 @@ set placement_density 0.60
 
 # routing
 # Flat timing reads hold inside a block a few picoseconds worse than the
-# block alone, so hold is repaired with a margin.
-set hold_margin 10
+# block alone, so hold is repaired with a margin. With 10 ps, detailed
+# routing left 11 scan inputs 3.1 ps short at FF (run T11).
+set hold_margin 16
