@@ -237,6 +237,58 @@ cells and taps over the core less SRAMs and lanes.
      - 26,966
      - 4,042
      - 52.1%
+   * - L7
+     - 7ef6c7e, d22cb5c (final stage and views)
+     - ``hru_lane``
+     - routed, GDS, SIGNOFF PASS
+     - +57.8 ps (sign-off, extracted)
+     - 0
+     - +35.8 ps (sign-off of the ECO, no swap)
+     - +10.2 ps (sign-off, shift FF)
+     - 0
+     - 0
+     - 28,036
+     - 4,168
+     - 54.6%
+   * - T10
+     - 7ef6c7e (by hand, diagnosis)
+     - ``hru``
+     - global route
+     - +1.4 ps (global route, after repair)
+     - not reported
+     - -4.7 ps (clock tree)
+     - +5.6 ps (global route, after repair)
+     - 0 after 5 extra iterations
+     - not routed
+     - 41,942 (placement)
+     - not reported
+     - 49.9% (global route)
+   * - T11
+     - d22cb5c
+     - ``hru``
+     - routed, GDS, closing stage, SIGNOFF FAIL (views without the lanes' wires, see L7-V)
+     - +25.6 ps (closing stage, extracted)
+     - 0
+     - +24.1 ps (ECO script, 8 swaps)
+     - -3.1 ps (sign-off, shift FF)
+     - 0
+     - 0
+     - 46,411
+     - 6,811
+     - 49.8%
+   * - T12
+     - 6b4c4dc
+     - ``hru``
+     - routed, GDS, closing stage, sign-off open on slew and port skew
+     - +13.6 ps (sign-off, extracted)
+     - 0
+     - +18.3 ps (ECO script, 26 swaps)
+     - +4.3 ps (sign-off, FF)
+     - 0
+     - 0
+     - 47,951
+     - 6,925
+     - 50.7%
 
 L1: the first placed lane
 -------------------------
@@ -940,3 +992,59 @@ stage wrote, leaves ``set_driving_cell`` out while the constraints are read,
 and writes the lane's mean register latency beside the views
 (``hru_lane_clock.txt``, 252.5 ps), which the top's tree stage aims the lane
 pins by. The lane's layout and its sign-off are unchanged.
+
+T12: the top against the lane's views with wires
+------------------------------------------------
+
+T12 is the top of commit 6b4c4dc built by make on 8 threads from its scan
+stage, against L7's views as written again (L7-V), with the floorplan of
+T10 and T11. The changes since T11 are the views, the tree aimed by the
+lane's mean register latency, a BUFx4 beside each lane pin on a shared
+net, the global hold's share kept by a path delay to those buffers, port
+registers retapped at 15 ps late, hold repaired with 16 ps, and slew swaps
+in the closing stage.
+
+::
+
+   outline 283.824 x 253.260 um (71,881 um2), band 31.9 um, west column 28.9 um
+   placement: 59 lane input buffers, setup +16.2 ps (ideal clocks); worst path the global hold to lane 2's buffer
+   clock tree: mean register arrival 371.2 ps, lane insertion 252.5 ps (hru_lane_clock.txt)
+               u_lane0..3 tapped at 119.9, 139.6, 177.5 and 226.7 ps against 118.7 ps; 1 port register given a buffer
+               setup +11.8 ps at 1,040 ps, -21.5 ps at 1,000 ps, hold +19.7 ps, 356 hold buffers, utilization 48.6%
+   5_1_shift: 2,200 scan inputs given a delay cell, 103 delay chains (the ring chain), hold +14.7 ps
+   5_1_grt:   overflow 0 after 4 extra iterations, 23.90% of the resources, 388,388 um of wire
+              after repair: setup +0.8 ps, hold +16.6 ps, utilization 50.7%
+   5_2_route: 0 violations (63 minutes)
+   final:     setup -84.1 ps (TNS -1,137.6 ps), hold +4.5 ps
+   7_close (1,040 ps): 130 cells one flavour faster, setup +13.6 ps, hold +4.5 ps;
+                       slew: 20 drivers one flavour faster, 35 pins still over in the flow's count
+                       swapped 146 of 47,959 instances (0.30%)
+   7_eco (1,000 ps, from the closed database): setup -26.4 ps before, 26 cells in one pass, +18.3 ps after
+                       (0.05%; 172 instances, 0.36%, over both rounds)
+
+The final stage's worst path starts at ``u_ingress.u_skid.read_pointer_reg``,
+which the routed tree clocks at 468.5 ps against 375.8 ps at its capture
+register, the same late clocking of the west column's input registers that
+the port-skew check shows. The lanes' pins could not all be tapped early
+enough: the nearest leaf's ancestors run out at the net below the root, and
+the wire from there to lane 3 alone takes about 100 ps.
+
+Flat timing (``make flat-timing``, ``make flat-timing-eco``) on T12 with L7
+passes in both modes at both steppings:
+
+::
+
+   1,040 ps: func setup +12.9 ps (SS), hold +9.2 ps (FF); shift hold +1.3 ps (FF), setup +1,004.6 ps (SS)
+             global hold into every lane's clock gates: worst +128.9 ps (lane 3; T11: -153.6 ps)
+   1,000 ps: func setup +13.2 ps, hold +9.2 ps; shift hold +1.3 ps; global hold worst +88.9 ps
+   clock arrival at the registers (SS): top mean 403.4 ps, lanes 379.7, 422.5, 446.1 and 453.3 ps
+
+Of the four lanes' hold pins only lane 2's got a buffer of its own: the
+placement script counted the lanes on each net, so the last lane on a net
+got none, and the path-delay share therefore bounds lane 2's path alone.
+Lane 3's path in flat timing runs through three repair buffers and passes
+with +128.9 ps. The script now buffers every lane input whose net has
+another sink and keeps the buffers from repair; that version has not run.
+
+The own checks on T12: SLVT 0.09% at the top and 0.03% over all levels
+(0.11% and 0.03% after the ECO), utilization 50.66% (target 52%).

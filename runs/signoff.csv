@@ -2,19 +2,19 @@ name,figure,value
 hru,bench_stream_end_ns,28572
 hru,bench_stream_start_ns,18925
 hru,bench_vector_cycles,1859
-hru,cell_area_um2,6736.24
+hru,cell_area_um2,6850.7
 hru,core_area_um2,70898.5
 hru,die_area_um2,71881.3
-hru,excepted_endpoints,7821
-hru,exceptions,14
-hru,hold_slack_ns,-0.003054
-hru,max_delays_ns,11.04
+hru,excepted_endpoints,7823
+hru,exceptions,15
+hru,hold_slack_ns,0.00433
+hru,max_delays_ns,15.432
 hru,period_ns,1.04
-hru,power_mw,310.564
-hru,setup_slack_ns,0.025428
+hru,power_mw,310.721
+hru,setup_slack_ns,0.013616
 hru,synth_cells,43323
 hru,timed_endpoints,23288
-hru,wire_length_um,296360
+hru,wire_length_um,304514
 hru_1000,bench_stream_end_ns,28200
 hru_1000,bench_stream_start_ns,18924
 hru_1000,bench_vector_cycles,1859

@@ -19,13 +19,15 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 # scan chains, by location
 source scripts/flow/scan_stitch.tcl
 
-# lane inputs shared by several lanes
-# A net that reaches more than one lane gets a buffer beside each lane's
-# pin, so that each pin, and the wire inside the lane behind it, is driven
-# as the lane's own constraints assume: by a buffer at the pin. Shared, one
-# BUFx3 drove all four lanes' hold pins and the wires inside them, and in
-# flat timing the global hold reached lane 3's clock gates 154 ps late
-# (run T11). The clock pins are left to the tree.
+# lane inputs on shared nets
+# Each lane input whose net has another sink gets a buffer of its own beside
+# the pin, so that the pin, and the wire inside the lane behind it, is
+# driven as the lane's own constraints assume: by a buffer at the pin.
+# Shared, one BUFx3 drove all four lanes' hold pins and the wires inside
+# them, and in flat timing the global hold reached lane 3's clock gates
+# 154 ps late (run T11). Counting the lanes on a net instead, as run T12
+# did, gave only lane 2's hold pin a buffer of its own. The buffers are kept
+# from repair, and the clock pins are left to the tree.
 set block [ord::get_db_block]
 set lane_insts [find_instances {u_lane[0-3]}]
 if {[llength $lane_insts] != 4} {
@@ -41,13 +43,13 @@ foreach lane $lane_insts {
     if {$pin_name eq "clk"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set lanes_on_net 0
+    set sinks [llength [$net getBTerms]]
     foreach other [$net getITerms] {
-      if {[lsearch -exact $lane_insts [$other getInst]] >= 0} {
-        incr lanes_on_net
+      if {[$other isInputSignal]} {
+        incr sinks
       }
     }
-    if {$lanes_on_net < 2} continue
+    if {$sinks < 2} continue
     # beside the pin, just outside the lane's edge that the pin lies on
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -70,12 +72,15 @@ foreach lane $lane_insts {
     [$buffer findITerm A] connect $net
     $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr lane_buffers
   }
 }
 puts "lane input buffers on shared nets: $lane_buffers"
-if {$lane_buffers == 0} {
-  error "no lane input is shared, but the global hold reaches all four lanes"
+foreach lane $lane_insts {
+  if {[$block findInst lanebuf_[plain_name $lane]_hold] eq "NULL"} {
+    error "[plain_name $lane]/hold has no buffer of its own"
+  }
 }
 global_connect
 estimate_parasitics -placement
