@@ -1046,5 +1046,51 @@ Lane 3's path in flat timing runs through three repair buffers and passes
 with +128.9 ps. The script now buffers every lane input whose net has
 another sink and keeps the buffers from repair; that version has not run.
 
-The own checks on T12: SLVT 0.09% at the top and 0.03% over all levels
-(0.11% and 0.03% after the ECO), utilization 50.66% (target 52%).
+The own checks on T12, run one by one outside ``make signoff``: SLVT 0.09%
+at the top and 0.03% over all levels (0.11% and 0.03% after the ECO),
+utilization 50.66% (target 52%), four-state reset passes, and scan shift
+passes through all 21 chains (25 minutes of simulation).
+
+Sign-off of T12 (``signoff run signoff/hru.toml --record``): SIGNOFF FAIL,
+26 passed. Every setup and hold check passes at SS, TT and FF in both modes
+(setup +13.6 ps at SS, hold +4.3 ps at FF), and so do DRC (151 of the die's
+754 windows), LVS, IR drop (VDD 0.92%, VSS 0.95%, with each lane at 66.1 mW),
+power (310.7 mW on the workload at TT), bench, gate-level bench,
+equivalence, mutants, coverage, crossings and the levels check against L7's
+run. Open:
+
+::
+
+   slew: 24 pins over 0.32 ns at SS (22 at TT, 23 at FF), worst clkbuf_near_u_ring_node_result_data_14__reg/A 0.371 ns;
+         21 of them are inputs of the ring clock's distant-sink buffers (43 in T12, all on their leaves' parent nets)
+   port skew: 64.2 ps against 52 ps at every corner, 22 to 25 of 442 port registers, worst u_ingress.u_skid.entry[0][145]_reg
+
+It failed besides on the pending row of the shift hold, which this run
+showed to be fixed and which is now removed. The 1,000 ps run
+(``signoff run signoff/hru_1000.toml --record``, T12-ECO) gave the same:
+setup +18.3 ps, hold +4.3 ps, frozen check and goals passed (26 cells
+resized, 0.05% of instances; period 1.0 ns), the same slew and port-skew
+items against 50 ps, and levels open because the lane's 1,000 ps run is
+OPEN on its tool items. The lane's 1,000 ps run was repeated on the ECO of
+6b4c4dc with signoff 1.6d (``--record``): still OPEN on the frozen check's
+'frozen.start is the final layout itself' and the goal that reads it.
+
+T12-D: a smaller cluster diameter for the tree, for diagnosis
+-------------------------------------------------------------
+
+The clock-tree stage of T12 was run once more by hand on T12's placement,
+on 4 threads and for diagnosis only, with
+``-sink_clustering_max_diameter 30``, to see whether smaller clusters
+remove the ring clock's distant sinks behind the slew misses:
+
+::
+
+   distant clock sinks: 44 (43 in T12); 43 of them ring-clock registers 50 to 57 um from the ring tree's
+   third-level buffers (clkbuf_3_0 to 3_7__f_ring_clk: 8, 6, 11, 14 and 4), one scaling register
+   lanes tapped at 120.7 to 251.3 ps against 109.9 ps (T12: 119.9 to 226.7 against 118.7)
+
+It does not: the ring clock's 106 sinks get a tree of a few buffers, and
+the ring node's registers lie about 50 um from them. Each distant-sink
+buffer hangs on its leaf's parent net, so one net carries up to 14 of them
+across the west column; that net is what breaks the slew limit. The stage
+was stopped before repair, and nothing of it is kept.

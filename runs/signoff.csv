@@ -18,20 +18,20 @@ hru,wire_length_um,304514
 hru_1000,bench_stream_end_ns,28200
 hru_1000,bench_stream_start_ns,18924
 hru_1000,bench_vector_cycles,1859
-hru_1000,cell_area_um2,6736.24
+hru_1000,cell_area_um2,6850.7
 hru_1000,core_area_um2,70898.5
 hru_1000,die_area_um2,71881.3
-hru_1000,eco_touched_pct,0.0172403
-hru_1000,excepted_endpoints,7821
-hru_1000,exceptions,14
-hru_1000,hold_slack_ns,-0.003054
-hru_1000,max_delays_ns,11
+hru_1000,eco_touched_pct,0.054222
+hru_1000,excepted_endpoints,7823
+hru_1000,exceptions,15
+hru_1000,hold_slack_ns,0.00433
+hru_1000,max_delays_ns,15.376
 hru_1000,period_ns,1
-hru_1000,power_mw,47.2074
-hru_1000,setup_slack_ns,0.024108
+hru_1000,power_mw,316.839
+hru_1000,setup_slack_ns,0.018251
 hru_1000,synth_cells,43323
 hru_1000,timed_endpoints,23288
-hru_1000,wire_length_um,296360
+hru_1000,wire_length_um,304514
 hru_lane,bench_stream_end_ns,28572
 hru_lane,bench_stream_start_ns,18925
 hru_lane,bench_vector_cycles,1859

@@ -109,7 +109,7 @@ final netlists and runs in `make signoff`.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T11, simulation 21 min) |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T12, simulation 25 min) |
 | four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L7) | passes (T12) |
 | SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L7, L7-ECO) | passes, 0.09% at the top and 0.03% over all levels at 1,040 ps, 0.11% and 0.03% at 1,000 ps (T12, T12-ECO) |
 | utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L7) | passes, 50.7% (T12) |
