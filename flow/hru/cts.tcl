@@ -91,11 +91,14 @@ proc nearest_leaf {leaves x y} {
 # distant sinks
 # The sparse ring clock's leaves can take a register far from the rest of
 # their cluster. The ring reset synchronizer sits by its pin, about 70 um
-# from its leaf, and that wire broke the clock slew limit. Each register
-# over 30 um from its leaf gets a buffer of its own beside it, driven from
-# the leaf's input, so it stays at the leaf's level of the tree.
+# from its leaf, and that wire broke the clock slew limit. The registers
+# over 30 um from a leaf are grouped by the quadrant they lie in, seen from
+# the leaf, and each group gets one buffer at its centre, driven from the
+# leaf's input, so its registers stay at the leaf's level of the tree. A
+# buffer for each register, all on the leaf's input net, put up to 14 long
+# branches on one net and left 21 of them over the slew limit (run T12).
 set far_limit [ord::microns_to_dbu 30.0]
-set far_sinks 0
+set far_groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst findITerm Y]
@@ -108,15 +111,36 @@ foreach inst [$block getInsts] {
     if {![[$sink getMaster] isSequential]} continue
     lassign [$sink getLocation] sink_x sink_y
     if {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) <= $far_limit} continue
-    set name near_[string map {. _ [ _ ] _} [plain_name $sink]]
-    set buffer [clock_buffer [$inst getMaster] $name $iterm $sink_x [expr {$sink_y + 540}]]
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    puts [format "%s clocked by a buffer of its own beside it, %.1f um from %s" [plain_name $sink] \
-      [ord::dbu_to_microns [expr {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)}]] [$inst getName]]
-    incr far_sinks
+    set key [list [$inst getName] [expr {$sink_x >= $leaf_x}] [expr {$sink_y >= $leaf_y}]]
+    dict lappend far_groups $key $iterm
   }
 }
-puts "distant clock sinks: $far_sinks"
+set far_sinks 0
+set group_index 0
+dict for {key iterms} $far_groups {
+  set leaf [$block findInst [lindex $key 0]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr sum_x $sink_x
+    incr sum_y $sink_y
+  }
+  set count [llength $iterms]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set name far_[incr group_index]_[$leaf getName]
+  set buffer [clock_buffer [$leaf getMaster] $name [lindex $iterms 0] $centre_x $centre_y]
+  set group_net [[$buffer findITerm Y] getNet]
+  foreach iterm [lrange $iterms 1 end] {
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  puts [format "%d registers beyond 30 um of %s clocked by %s" $count [$leaf getName] [$buffer getName]]
+  incr far_sinks $count
+}
+puts "distant clock sinks: $far_sinks in [dict size $far_groups] groups"
 
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
 # free clock, driven from the same net, so it is clocked at the level of the
