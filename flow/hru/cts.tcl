@@ -237,6 +237,67 @@ proc lane_insertion {file_name} {
   return $insertion
 }
 
+# where a net is driven from: its driving cell, or its port
+proc net_source {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  if {![llength [$net getBTerms]]} {
+    error "[$net getName] has no driver"
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Connects a buffer's input to a tree net through repeaters, one for each
+# 60 um of the path, which runs upright from the net's source and then
+# across to the buffer. The lanes' buffers sit on the band's lower edge, 12
+# to 204 um from the net that they need (run T12), and lane 3's input slew
+# was 354 ps on one wire (run T12-F).
+set repeater_span [ord::microns_to_dbu 60.0]
+proc connect_repeated {buffer net} {
+  set block [ord::get_db_block]
+  lassign [net_source $net] source_x source_y
+  lassign [$buffer getLocation] x y
+  set rise [expr {$y - $source_y}]
+  set run [expr {$x - $source_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set count [expr {int(ceil(double($length) / $::repeater_span)) - 1}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($rise)} {
+      set point_x $source_x
+      set point_y [expr {$source_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set point_x [expr {$source_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set point_y $y
+    }
+    set name [$buffer getName]_rep$index
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation [expr {int($point_x)}] [expr {int($point_y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend repeaters $repeater
+  }
+  [$buffer findITerm A] connect $net
+  return $repeaters
+}
+
+proc disconnect_repeated {buffer repeaters} {
+  [$buffer findITerm A] disconnect
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+}
+
 set mean_arrival [mean_register_arrival]
 set insertion [lane_insertion [file dirname [dict get $block_libs slow]]/hru_lane_clock.txt]
 set target [expr {$mean_arrival - $insertion}]
@@ -254,84 +315,145 @@ foreach lane $lanes {
   set chosen {}
   set chosen_error {}
   foreach tap [tree_ancestors $best] {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
+    set repeaters [connect_repeated $buffer $tap]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    disconnect_repeated $buffer $repeaters
     set error [expr {abs($arrival - $target)}]
     if {$chosen_error eq {} || $error < $chosen_error} {
       set chosen $tap
       set chosen_error $error
       set chosen_arrival $arrival
+      set chosen_count [llength $repeaters]
     }
     if {$arrival < $target} break
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $chosen
-  puts [format "%s clocked from %s, arrival %.1f ps against %.1f" $name [$chosen getName] $chosen_arrival $target]
+  connect_repeated $buffer $chosen
+  puts [format "%s clocked from %s through %d repeaters, arrival %.1f ps against %.1f" $name \
+    [$chosen getName] $chosen_count $chosen_arrival $target]
 }
 
 # port registers
 # A register on a port path must be clocked within 5% of the period of the
-# mean arrival. Each one that the tree clocks more than 15 ps late gets a
-# buffer of its own, driven from the ancestor of its leaf whose arrival,
-# plus the leaf's own delay, comes closest to the mean. Routed wires moved
-# registers up to 25 ps later than these placement wires, and with a 30 ps
-# threshold 16 port registers ended 52 to 55 ps late (run T11).
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0.0
+# mean arrival. In run T12 the ingress stream's registers hung on long
+# leaf nets from two branch buffers and were 19 to 37 ps late here and up
+# to 66 ps late after routing; none was moved, because the lookup of their
+# names (with brackets) failed. Routing moved every port register 0 to 29
+# ps later against the mean, the latest ones most. So the late ones, by 5
+# ps or more, are moved to a buffer for each leaf at their centre, and the
+# buffers of each branch to a branch buffer at theirs. The branch buffer is
+# driven from the ancestor of the branch that brings its registers closest
+# to 10 ps before the mean.
+proc register_arrival {cells} {
+  set total 0.0
+  foreach cell $cells {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
-  return [get_property [get_pins [plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
+  return [expr {$total / [llength $cells]}]
+}
+
+proc centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 estimate_parasitics -placement
 set mean_arrival [mean_register_arrival]
 set data_inputs [get_ports {in_valid in_data[*] in_first in_last in_hdr[*] out_ready}]
 set data_outputs [get_ports {in_ready out_valid out_data[*] out_addr[*] out_last}]
-set port_registers {}
+set port_cells [dict create]
 foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} continue
-  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  set cell [get_cells -of_objects $pin]
+  dict set port_cells [get_full_name $cell] $cell
 }
 foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path startpoint]
   if {[get_property $pin is_port]} continue
-  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  set cell [get_cells -of_objects $pin]
+  dict set port_cells [get_full_name $cell] $cell
 }
-set retapped 0
-foreach cell_name [lsort -unique $port_registers] {
-  set inst [$block findInst $cell_name]
-  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock_pin [get_pins $cell_name/CLK]
-  set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival - $mean_arrival <= 15.0} continue
-  set iterm [$inst findITerm CLK]
-  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+if {[dict size $port_cells] < 400} {
+  error "only [dict size $port_cells] port registers found"
+}
+set register_target [expr {$mean_arrival - 10.0}]
+set late [dict create]
+dict for {cell_name cell} $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[register_arrival [list $cell]] - $mean_arrival < 5.0} continue
+  set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
   if {![string match BUF* [[$leaf getMaster] getName]]} continue
-  set leaf_delay [expr {$arrival - [net_arrival [[$leaf findITerm A] getNet]]}]
+  dict lappend late [$leaf getName] $cell
+}
+
+# one buffer for each leaf's late registers, grouped by the leaf's parent net
+set branches [dict create]
+dict for {leaf_name cells} $late {
+  set leaf [$block findInst $leaf_name]
+  set insts [lmap cell $cells {sta::sta_to_db_inst $cell}]
+  lassign [centre $insts] x y
+  set buffer [clock_buffer [$leaf getMaster] port_$leaf_name [[lindex $insts 0] findITerm CLK] $x [expr {$y + 540}]]
+  set group_net [[$buffer findITerm Y] getNet]
+  foreach inst [lrange $insts 1 end] {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $group_net
+  }
+  set parent [[$leaf findITerm A] getNet]
+  dict lappend branches [$parent getName] [list $buffer $cells]
+}
+
+set retapped 0
+dict for {parent_name members} $branches {
+  set parent [$block findNet $parent_name]
+  set group_buffers [lmap member $members {lindex $member 0}]
+  set cells [concat {*}[lmap member $members {lindex $member 1}]]
+  lassign [centre $group_buffers] x y
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_port_branch_[incr retapped]]
+  set trunk_net [odb::dbNet_create $block clknet_port_branch_$retapped]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+  foreach group_buffer $group_buffers {
+    [$group_buffer findITerm A] connect $trunk_net
+  }
+  # the candidates stop at the first driver that is no buffer, such as a
+  # clock gate, so that no register leaves its gate
+  set candidates [list $parent]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend candidates {*}[tree_ancestors [$driver getInst]]
+  }
   set chosen {}
   set chosen_error {}
-  foreach tap [tree_ancestors $leaf] {
-    set predicted [expr {[net_arrival $tap] + $leaf_delay}]
-    set error [expr {abs($predicted - $mean_arrival)}]
+  foreach tap $candidates {
+    [$trunk findITerm A] connect $tap
+    estimate_parasitics -placement
+    set arrival [register_arrival $cells]
+    [$trunk findITerm A] disconnect
+    set error [expr {abs($arrival - $register_target)}]
     if {$chosen_error eq {} || $error < $chosen_error} {
       set chosen $tap
       set chosen_error $error
-      set chosen_arrival $predicted
+      set chosen_arrival $arrival
     }
+    if {$arrival < $register_target} break
   }
-  set name port_[string map {. _ [ _ ] _} $cell_name]
-  lassign [$inst getLocation] x y
-  set buffer [clock_buffer [$leaf getMaster] $name $iterm $x [expr {$y + 540}]]
-  [$buffer findITerm A] connect $chosen
-  puts [format "%s clocked from %s, about %.1f ps against %.1f (was %.1f)" $cell_name \
-    [$chosen getName] $chosen_arrival $mean_arrival $arrival]
-  incr retapped
+  [$trunk findITerm A] connect $chosen
+  puts [format "%d port registers under %s on %d buffers, clocked from %s, about %.1f ps against %.1f" \
+    [llength $cells] $parent_name [llength $group_buffers] [$chosen getName] $chosen_arrival $register_target]
 }
-puts "port registers given a buffer of their own: $retapped"
+puts "port registers moved: [tcl::mathop::+ 0 {*}[lmap cells [dict values $late] {llength $cells}]] on [dict size $late] leaves and $retapped branches"
 
 detailed_placement
 odb::dbBlockage_destroy $lane_blockage

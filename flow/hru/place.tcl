@@ -26,8 +26,12 @@ source scripts/flow/scan_stitch.tcl
 # Shared, one BUFx3 drove all four lanes' hold pins and the wires inside
 # them, and in flat timing the global hold reached lane 3's clock gates
 # 154 ps late (run T11). Counting the lanes on a net instead, as run T12
-# did, gave only lane 2's hold pin a buffer of its own. The buffers are kept
-# from repair, and the clock pins are left to the tree.
+# did, gave only lane 2's hold pin a buffer of its own. The net from each
+# buffer to its pin is kept from repair, so that repair may size the buffer
+# but neither removes it nor buffers that wire. Kept as instances instead,
+# the buffers stopped repair_design from buffering their input nets
+# (RSZ-3006) and were left out of the supply connections (ODB-0383). The
+# clock pins are left to the tree.
 set block [ord::get_db_block]
 set lane_insts [find_instances {u_lane[0-3]}]
 if {[llength $lane_insts] != 4} {
@@ -72,7 +76,7 @@ foreach lane $lane_insts {
     [$buffer findITerm A] connect $net
     $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    $lane_net setDoNotTouch 1
     incr lane_buffers
   }
 }
