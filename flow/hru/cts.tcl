@@ -311,10 +311,13 @@ foreach lane $lanes {
   set buffer [clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name [$lane findITerm clk] \
     $pin_x [expr {$pin_y + 3000}]]
 
-  # the ancestors run from the leaf towards the root, so arrival falls
+  # The ancestors are tried from the root towards the leaf, and the search
+  # stops once the arrival is past the target and getting worse. From the
+  # leaf upwards, every lane tried every ancestor, since none reaches the
+  # target, at a minute of estimation each (first attempt of run T13).
   set chosen {}
   set chosen_error {}
-  foreach tap [tree_ancestors $best] {
+  foreach tap [lreverse [tree_ancestors $best]] {
     set repeaters [connect_repeated $buffer $tap]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
@@ -325,8 +328,9 @@ foreach lane $lanes {
       set chosen_error $error
       set chosen_arrival $arrival
       set chosen_count [llength $repeaters]
+    } elseif {$arrival > $target} {
+      break
     }
-    if {$arrival < $target} break
   }
   connect_repeated $buffer $chosen
   puts [format "%s clocked from %s through %d repeaters, arrival %.1f ps against %.1f" $name \
@@ -341,9 +345,13 @@ foreach lane $lanes {
 # names (with brackets) failed. Routing moved every port register 0 to 29
 # ps later against the mean, the latest ones most. So the late ones, by 5
 # ps or more, are moved to a buffer for each leaf at their centre, and the
-# buffers of each branch to a branch buffer at theirs. The branch buffer is
-# driven from the ancestor of the branch that brings its registers closest
-# to 10 ps before the mean.
+# buffers of each branch to a branch buffer, which stands beside the tree
+# net that drives it and is chosen among the branch's ancestors to bring
+# its registers closest to 10 ps before the mean. Placed at the registers'
+# centre instead, each branch buffer hung a wire of about 100 um on a net
+# near the root, which made the rest of the tree 25 to 45 ps later, and 30
+# port registers ended 48 ps late (first attempt of run T13). A second
+# round takes the registers that the first one left late.
 proc register_arrival {cells} {
   set total 0.0
   foreach cell $cells {
@@ -365,95 +373,126 @@ proc centre {insts} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-estimate_parasitics -placement
-set mean_arrival [mean_register_arrival]
-set data_inputs [get_ports {in_valid in_data[*] in_first in_last in_hdr[*] out_ready}]
-set data_outputs [get_ports {in_ready out_valid out_data[*] out_addr[*] out_last}]
-set port_cells [dict create]
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  dict set port_cells [get_full_name $cell] $cell
-}
-foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path startpoint]
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  dict set port_cells [get_full_name $cell] $cell
-}
-if {[dict size $port_cells] < 400} {
-  error "only [dict size $port_cells] port registers found"
-}
-set register_target [expr {$mean_arrival - 10.0}]
-set late [dict create]
-dict for {cell_name cell} $port_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[register_arrival [list $cell]] - $mean_arrival < 5.0} continue
-  set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-  if {![string match BUF* [[$leaf getMaster] getName]]} continue
-  dict lappend late [$leaf getName] $cell
+proc port_register_cells {} {
+  set data_inputs [get_ports {in_valid in_data[*] in_first in_last in_hdr[*] out_ready}]
+  set data_outputs [get_ports {in_ready out_valid out_data[*] out_addr[*] out_last}]
+  set port_cells [dict create]
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    dict set port_cells [get_full_name $cell] $cell
+  }
+  foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    dict set port_cells [get_full_name $cell] $cell
+  }
+  if {[dict size $port_cells] < 400} {
+    error "only [dict size $port_cells] port registers found"
+  }
+  return $port_cells
 }
 
-# one buffer for each leaf's late registers, grouped by the leaf's parent net
-set branches [dict create]
-dict for {leaf_name cells} $late {
-  set leaf [$block findInst $leaf_name]
-  set insts [lmap cell $cells {sta::sta_to_db_inst $cell}]
-  lassign [centre $insts] x y
-  set buffer [clock_buffer [$leaf getMaster] port_$leaf_name [[lindex $insts 0] findITerm CLK] $x [expr {$y + 540}]]
-  set group_net [[$buffer findITerm Y] getNet]
-  foreach inst [lrange $insts 1 end] {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $group_net
+# the spread of the port registers' clock arrivals against the mean
+proc report_port_registers {label} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  set earliest {}
+  set latest {}
+  set late 0
+  dict for {cell_name cell} [port_register_cells] {
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set offset [expr {[register_arrival [list $cell]] - $mean}]
+    if {$earliest eq {} || $offset < $earliest} { set earliest $offset }
+    if {$latest eq {} || $offset > $latest} { set latest $offset }
+    if {$offset >= 5.0} { incr late }
   }
-  set parent [[$leaf findITerm A] getNet]
-  dict lappend branches [$parent getName] [list $buffer $cells]
+  puts [format "%s: port registers %+.1f to %+.1f ps against the mean %.1f ps, %d of them 5 ps late or more" \
+    $label $earliest $latest $mean $late]
 }
 
-set retapped 0
-dict for {parent_name members} $branches {
-  set parent [$block findNet $parent_name]
-  set group_buffers [lmap member $members {lindex $member 0}]
-  set cells [concat {*}[lmap member $members {lindex $member 1}]]
-  lassign [centre $group_buffers] x y
-  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_port_branch_[incr retapped]]
-  set trunk_net [odb::dbNet_create $block clknet_port_branch_$retapped]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation $x $y
-  $trunk setPlacementStatus PLACED
-  foreach group_buffer $group_buffers {
-    [$group_buffer findITerm A] connect $trunk_net
+set branch_count 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set mean_arrival [mean_register_arrival]
+  set register_target [expr {$mean_arrival - 10.0}]
+  set late [dict create]
+  dict for {cell_name cell} [port_register_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[register_arrival [list $cell]] - $mean_arrival < 5.0} continue
+    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    # a register that the first round moved stays where it was put
+    if {[string match clkbuf_port* [$leaf getName]]} continue
+    dict lappend late [$leaf getName] $cell
   }
-  # the candidates stop at the first driver that is no buffer, such as a
-  # clock gate, so that no register leaves its gate
-  set candidates [list $parent]
-  set driver [$parent getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend candidates {*}[tree_ancestors [$driver getInst]]
-  }
-  set chosen {}
-  set chosen_error {}
-  foreach tap $candidates {
-    [$trunk findITerm A] connect $tap
-    estimate_parasitics -placement
-    set arrival [register_arrival $cells]
-    [$trunk findITerm A] disconnect
-    set error [expr {abs($arrival - $register_target)}]
-    if {$chosen_error eq {} || $error < $chosen_error} {
-      set chosen $tap
-      set chosen_error $error
-      set chosen_arrival $arrival
+
+  # one buffer for each leaf's late registers, grouped by the leaf's parent net
+  set branches [dict create]
+  dict for {leaf_name cells} $late {
+    set leaf [$block findInst $leaf_name]
+    set insts [lmap cell $cells {sta::sta_to_db_inst $cell}]
+    lassign [centre $insts] x y
+    set buffer [clock_buffer [$leaf getMaster] port${round}_$leaf_name [[lindex $insts 0] findITerm CLK] \
+      $x [expr {$y + 540}]]
+    set group_net [[$buffer findITerm Y] getNet]
+    foreach inst [lrange $insts 1 end] {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $group_net
     }
-    if {$arrival < $register_target} break
+    set parent [[$leaf findITerm A] getNet]
+    dict lappend branches [$parent getName] [list $buffer $cells]
   }
-  [$trunk findITerm A] connect $chosen
-  puts [format "%d port registers under %s on %d buffers, clocked from %s, about %.1f ps against %.1f" \
-    [llength $cells] $parent_name [llength $group_buffers] [$chosen getName] $chosen_arrival $register_target]
+
+  dict for {parent_name members} $branches {
+    set parent [$block findNet $parent_name]
+    set group_buffers [lmap member $members {lindex $member 0}]
+    set cells [concat {*}[lmap member $members {lindex $member 1}]]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+      clkbuf_port_branch_[incr branch_count]]
+    set trunk_net [odb::dbNet_create $block clknet_port_branch_$branch_count]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    $trunk setPlacementStatus PLACED
+    foreach group_buffer $group_buffers {
+      [$group_buffer findITerm A] connect $trunk_net
+    }
+    # the candidates stop at the first driver that is no buffer, such as a
+    # clock gate, so that no register leaves its gate
+    set candidates [list $parent]
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend candidates {*}[tree_ancestors [$driver getInst]]
+    }
+    set chosen {}
+    set chosen_error {}
+    foreach tap $candidates {
+      lassign [net_source $tap] x y
+      $trunk setLocation $x [expr {$y + 540}]
+      [$trunk findITerm A] connect $tap
+      estimate_parasitics -placement
+      set arrival [register_arrival $cells]
+      [$trunk findITerm A] disconnect
+      set error [expr {abs($arrival - $register_target)}]
+      if {$chosen_error eq {} || $error < $chosen_error} {
+        set chosen $tap
+        set chosen_error $error
+        set chosen_arrival $arrival
+      }
+      if {$arrival < $register_target} break
+    }
+    lassign [net_source $chosen] x y
+    $trunk setLocation $x [expr {$y + 540}]
+    [$trunk findITerm A] connect $chosen
+    puts [format "round %d: %d port registers under %s on %d buffers, clocked from %s, about %.1f ps against %.1f" \
+      $round [llength $cells] $parent_name [llength $group_buffers] [$chosen getName] $chosen_arrival $register_target]
+  }
+  puts "round $round: port registers moved: [tcl::mathop::+ 0 {*}[lmap cells [dict values $late] {llength $cells}]] on [dict size $late] leaves"
 }
-puts "port registers moved: [tcl::mathop::+ 0 {*}[lmap cells [dict values $late] {llength $cells}]] on [dict size $late] leaves and $retapped branches"
+report_port_registers "after the moves"
 
 detailed_placement
 odb::dbBlockage_destroy $lane_blockage
@@ -477,6 +516,7 @@ read_constraints func
 report_timing_summary [report_path cts_timing.txt]
 report_cells [report_path cts_cells.txt]
 report_clock_skew > [report_path cts_skew.txt]
+report_port_registers "after repair"
 
 set clk_period 1000
 read_constraints func
