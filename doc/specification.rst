@@ -547,11 +547,13 @@ they hang under the clock gate of their set. At the top each mask SRAM is
 driven by a buffer beside the nearest leaf buffer of the free clock. Each
 lane's clock pin is driven from the tree net that brings the lane's registers
 closest to the mean arrival at the top's registers, counting the insertion
-delay that the lane's timing view gives. A register more than 30 um from
-its leaf buffer gets a buffer of its own beside it, and a register on a
-port path that the tree clocks more than 30 ps after the mean gets one from
-an earlier net of its branch, because the sign-off bar for those registers
-is 5% of the period.
+delay that the lane's timing view gives, through a repeater for each 60 um
+of the wire. The registers more than 30 um from their leaf buffer get one
+buffer for each quadrant around the leaf, at their centre. The registers on
+port paths that the tree clocks 5 ps or more after the mean are moved to a
+buffer for each leaf, under a branch buffer beside an earlier net of their
+branch, aimed 10 ps before the mean, because the sign-off bar for those
+registers is 5% of the period and routing makes them later.
 
 Budgets at the ports of a lane follow from registering both sides: 50% of the
 period on each side. The global hold runs from the hold register at the top

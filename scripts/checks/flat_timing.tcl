@@ -47,6 +47,14 @@ foreach lane $lanes {
 set results {}
 set ::clock_tree_built 1
 read_sdc constraints/hru.$mode.sdc
+# The top's share of the global hold is a path delay that ends the path at
+# the buffer beside each lane's pin; here the path is timed on to the clock
+# gates inside the lanes, so the share is taken out again. The bad-input
+# test keeps it, which leaves no path to judge.
+set lane_hold_buffers [get_pins -quiet lanebuf_u_lane*_hold/A]
+if {[llength $lane_hold_buffers] && ![info exists ::env(FLAT_KEEP_SHARE)]} {
+  unset_path_exceptions -from [get_pins hold_reg/CLK] -to $lane_hold_buffers
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   set setup [sta::worst_slack -max -corner $corner]
@@ -73,6 +81,14 @@ if {$mode eq "func"} {
     }
     report_checks -path_delay max -corner slow -through $pins -digits 1 >> $hold_file
     report_checks -path_delay min -corner fast -through $pins -digits 1 >> $hold_file
+    foreach {delay corner} {max slow min fast} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -through $pins]
+      if {![llength $paths]} {
+        fail "no $delay path through $lane/hold at the $corner corner"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend results [list "global" "$lane $corner [expr {$delay eq "max" ? "setup" : "hold"}]" $slack]
+    }
   }
 
   # clock arrival at the registers of every level
@@ -111,6 +127,18 @@ if {$mode eq "func"} {
 set failed 0
 set out [open $report_dir/summary_$mode.txt w]
 foreach result $results {
+  if {[lindex $result 0] eq "global"} {
+    # the global hold path into one lane
+    lassign $result kind check slack
+    set line [format "global hold path into %s %8.1f ps" $check $slack]
+    if {$slack < 0} {
+      append line "  VIOLATED"
+      set failed 1
+    }
+    puts $out $line
+    puts $line
+    continue
+  }
   lassign $result mode corner setup hold tns
   set line [format "%-5s %-4s setup %8.1f ps  hold %8.1f ps  tns %10.1f ps" $mode $corner $setup $hold $tns]
   if {$setup < 0 || $hold < 0} {

@@ -1,32 +1,39 @@
 #!/usr/bin/env bash
 # flat timing must fail on the final netlists at a 500 ps clock, which no
-# path of this design meets, and on a missing parasitics file
+# path of this design meets, on a missing parasitics file and on a global
+# hold path that it cannot find
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=build/checks_dev/flat_timing
 mkdir -p "$work"
 
-if FLAT_MODE=func CLK_PERIOD=500 REPORT_DIR=$work/short sta -no_init -exit scripts/checks/flat_timing.tcl > "$work/short.log" 2>&1; then
-  echo "flat timing passed a 500 ps clock"
-  exit 1
-fi
-grep -q "^FLAT TIMING FAIL: negative slack" "$work/short.log" || {
-  echo "flat timing failed at 500 ps, but not on negative slack"
-  tail -n 20 "$work/short.log"
-  exit 1
+# expect_failure CASE WHAT EXPECTED_LINE [VARIABLE=VALUE ...]: the check must
+# fail in the case, with the expected line in its log
+expect_failure() {
+  local case=$1 what=$2 expected=$3
+  shift 3
+  if env FLAT_MODE=func REPORT_DIR="$work/$case" "$@" \
+      sta -no_init -exit scripts/checks/flat_timing.tcl > "$work/$case.log" 2>&1; then
+    echo "flat timing passed $what"
+    exit 1
+  fi
+  grep -q "^FLAT TIMING FAIL: $expected" "$work/$case.log" || {
+    echo "flat timing failed $what, but not with '$expected'"
+    tail -n 20 "$work/$case.log"
+    exit 1
+  }
 }
+
+expect_failure short "at a 500 ps clock" "negative slack" CLK_PERIOD=500
 grep -E "^func +slow +setup +-" "$work/short/summary_func.txt" || {
   echo "no negative setup slack in $work/short/summary_func.txt"
   exit 1
 }
 
-if FLAT_MODE=func TOP_SPEF=$work/none.spef REPORT_DIR=$work/missing sta -no_init -exit scripts/checks/flat_timing.tcl > "$work/missing.log" 2>&1; then
-  echo "flat timing passed without the top's parasitics"
-  exit 1
-fi
-grep -q "^FLAT TIMING FAIL: missing $work/none.spef" "$work/missing.log" || {
-  echo "flat timing failed without the top's parasitics, but did not name the file"
-  tail -n 20 "$work/missing.log"
-  exit 1
-}
-echo "flat timing rejected the 500 ps clock and the missing parasitics"
+expect_failure missing "without the top's parasitics" "missing $work/none.spef" TOP_SPEF=$work/none.spef
+
+# with the top's share of the global hold kept, the path ends at the buffer
+# beside each lane's pin, and the check must fail for want of a path
+expect_failure share "with no global hold path to judge" "no max path through u_lane0/hold" FLAT_KEEP_SHARE=1
+
+echo "flat timing rejected the 500 ps clock, the missing parasitics and a global hold with no path"
