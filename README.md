@@ -21,10 +21,13 @@ with their wires (run L7-V). It routes with no overflow and no routing
 violation, and sign-off at 1,040 ps, and at 1,000 ps after 120 more Vt
 swaps, passes every setup check, hold in operation, port skew (49.5 ps at
 FF against 52 ps; T12: 64.2 ps), DRC, LVS, IR drop, power, bench,
-gate-level bench, equivalence and mutants. Both runs give SIGNOFF FAIL on
+gate-level bench, equivalence and mutants. Both runs gave SIGNOFF FAIL on
 shift-mode hold at FF, 4.8 ps short on 2 of 15,119 endpoints (a scan input
-of a port register that the tree stage moved), and are open on 3 pins over
-the slew limit at SS and 8 at FF (T12: 24). Flat timing across both levels
+of a port register that the tree stage moved), which had no pending row
+yet, and on the port-skew row that they showed fixed (now removed); they
+are open on 3 pins over the slew limit at SS and 8 at FF (T12: 24). With
+the current pending file the hold miss stands open beside the slew pins,
+as a partial run on T13 shows. Flat timing across both levels
 misses by 6.6 ps in operation at 1,040 ps (input-port paths, counted from a
 mean that the late lanes move) and by 0.3 ps in shift hold at both
 steppings, and passes in operation at 1,000 ps. The misses, with their
