@@ -181,14 +181,26 @@ build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(call sour
 build/hru/1_scan.odb: $(LANE_VIEWS)
 
 # timing ECOs
-# The top's first stepping is closed at 1,040 ps by Vt swaps on its final
-# database, under close/. The timing ECO to 1,000 ps starts from each
-# level's signed-off database and writes its own database, views and GDS
-# under eco/.
+# The top's first stepping is closed at 1,040 ps on its final database,
+# under close/: a routed ECO, then Vt swaps. The timing ECO to 1,000 ps
+# starts from each level's signed-off database and writes its own database,
+# views and GDS under eco/.
 ECO_DEPS = $(call source_stamps,eco/timing_swap.tcl flow/$(1)/setup.tcl flow/common/procs.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc)
 
-build/hru/close/6_final.odb: build/hru/6_final.odb $(call ECO_DEPS,hru)
-	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_final ECO_PERIOD=1040 $(call run_stage,hru,7_close,eco/timing_swap.tcl)
+# Before the swaps, a routed ECO buffers the nets that detailed routing made
+# too slow for the slew limit and delays the scan inputs short of hold in
+# shift mode, and routes what it changed. It times shift mode in a session
+# of its own, which lists the scan inputs.
+FIX_DEPS = $(call source_stamps,eco/route_fix.tcl flow/hru/setup.tcl flow/common/procs.tcl constraints/hru.func.sdc constraints/hru.shift.sdc constraints/hru.common.sdc)
+
+build/hru/close/6_fix.odb: build/hru/6_final.odb $(FIX_DEPS)
+	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=hold_list $(call run_stage,hru,6_fix_hold_list,eco/route_fix.tcl)
+	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=apply $(call run_stage,hru,6_fix,eco/route_fix.tcl)
+
+build/hru/close/6_fix.def build/hru/close/6_fix.v build/hru/close/6_fix.spef: build/hru/close/6_fix.odb ;
+
+build/hru/close/6_final.odb: build/hru/close/6_fix.odb $(call ECO_DEPS,hru)
+	ECO_SOURCE=close/6_fix.odb ECO_DIR=close ECO_NAME=6_final ECO_PERIOD=1040 $(call run_stage,hru,7_close,eco/timing_swap.tcl)
 
 build/hru/close/6_final.def build/hru/close/6_final.v build/hru/close/6_final.spef: build/hru/close/6_final.odb ;
 

@@ -1,0 +1,406 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+# A routed ECO on a final database: buffers for each net whose wire is too
+# slow for the slew limit, and a delay cell before each input within the
+# margin of hold in either mode, then legalization of the new cells only and
+# an incremental global and detailed route of the nets that changed.
+# Detailed routing lengthens some nets past the margins that global-route
+# repair left: in run T13 a flop's QN 92 um from its gate and the loads of
+# one 89-load net ended 3 pins over the slew limit at SS and 8 at FF, and
+# two scan inputs 4.8 and 1.0 ps short of hold at FF in shift mode. No swap
+# can mend those, since a flop's output has no faster flavour and the scan
+# inputs' delay cells are the slowest flavour already.
+#
+# The stage runs in two sessions, one a mode, because a session holds the
+# constraints of one mode: ECO_STEP=hold_list times shift mode and lists
+# the inputs short of hold there, and ECO_STEP=apply adds those of
+# operation, makes the edits and routes.
+set source_stage $::env(ECO_SOURCE)
+set eco_dir $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
+set step $::env(ECO_STEP)
+file mkdir [build_path $eco_dir] [report_path $eco_dir]
+set hold_list [report_path $eco_dir/${eco_name}_hold_list.txt]
+
+# margins
+# Sign-off extracts the wires again with its own via resistances, which
+# moved hold at FF by a few picoseconds against the flow's extraction (run
+# T13), so hold is mended up to 10 ps. Slew is mended down to 90% of the
+# limit, since the new wires of the changed nets come from the router.
+set hold_margin 10.0
+set slew_share 0.90
+set hold_cell HB1xp67_ASAP7_75t_R
+set slew_buffer BUFx4f_ASAP7_75t_L
+
+load_stage $source_stage
+read_kit_libs
+set_wire_parasitics
+set source_spef [build_path [file rootname $source_stage].spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
+
+# names from the timer, as patterns that match only themselves
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# a pin or port by its full name; a bus bit of a block's pin matches only
+# unescaped
+proc find_pin {name} {
+  set pin [get_pins -quiet [exact $name]]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet $name]
+  }
+  if {![llength $pin]} {
+    set pin [get_ports -quiet [exact $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "pin $name matches [llength $pin] pins or ports"
+  }
+  return $pin
+}
+
+# endpoints within the margin of hold at either corner, with their slack
+proc hold_endpoints {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend found [list [get_full_name $pin] [get_property $path slack]]
+  }
+  return $found
+}
+
+if {$step eq "hold_list"} {
+  read_constraints shift
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, as it is in shift mode, so every register behind the
+  # read-side gate went untimed in the flow's shift sessions, while sign-off
+  # timed them: its one shift-mode hold miss at FF in run T13 (-4.8 ps) was
+  # launched there. With the test enable set to 0 the clock passes through
+  # the gate with the gate's own delay, which is its timing in shift.
+  set opened 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      set_case_analysis 0 $pin
+      incr opened
+    }
+  }
+  puts "clock gates opened for shift-mode timing: $opened"
+  if {$opened == 0} {
+    error "no clock gate has its test enable held at 1 in shift mode"
+  }
+  report_timing_summary [report_path $eco_dir/${eco_name}_shift_before.txt]
+  set out [open $hold_list w]
+  set count 0
+  foreach item [hold_endpoints] {
+    puts $out [format "%s %.1f" {*}$item]
+    incr count
+  }
+  close $out
+  puts "hold list: $count endpoints within $hold_margin ps of hold in shift mode"
+  exit
+}
+if {$step ne "apply"} {
+  error "ECO_STEP is hold_list or apply, not $step"
+}
+
+read_constraints func
+report_timing_summary [report_path $eco_dir/${eco_name}_before.txt]
+set block [ord::get_db_block]
+
+# nets to buffer: every pin within the share of its slew limit, at either
+# corner
+report_check_types -max_slew -digits 3 > [report_path $eco_dir/${eco_name}_slew_before.txt]
+set slew_limit {}
+set file [open [report_path $eco_dir/${eco_name}_slew_before.txt]]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> slew_limit]} break
+}
+close $file
+if {$slew_limit eq {}} {
+  error "no slew limit in the slew report"
+}
+set_max_transition [expr {$slew_share * $slew_limit}] [current_design]
+set slew_file [report_path $eco_dir/${eco_name}_slew_share.txt]
+report_check_types -max_slew -violators -digits 3 > $slew_file
+set_max_transition $slew_limit [current_design]
+set slew_nets [dict create]
+set file [open $slew_file]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+    set net [get_nets -of_objects [find_pin $pin_name]]
+    # the clock tree keeps its own buffers
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts [format "left: clock net %s, %s at %.1f ps" [get_full_name $net] $pin_name $slew]
+      continue
+    }
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+close $file
+# The hold list is read and checked before anything changes.
+if {![file exists $hold_list]} {
+  error "no hold list: run the stage with ECO_STEP=hold_list first"
+}
+set hold_items {}
+set file [open $hold_list]
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} continue
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin_name slack]} {
+    error "unparsed line in the hold list: $line"
+  }
+  lappend hold_items [list $pin_name $slack shift]
+}
+close $file
+foreach item [hold_endpoints] {
+  lappend hold_items [list {*}$item func]
+}
+
+# A scan input has no timing in operation, so its delay cell is free. Any
+# other input gets one only where operation leaves it a setup slack that
+# the delay cell's slow-corner delay (about 45 ps) can't use up.
+set setup_room 70.0
+set hold_pins {}
+set hold_seen [dict create]
+set log [open [report_path $eco_dir/${eco_name}_edits.txt] w]
+foreach item $hold_items {
+  lassign $item pin_name slack mode
+  if {[dict exists $hold_seen $pin_name]} continue
+  dict set hold_seen $pin_name 1
+  set pin [find_pin $pin_name]
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    set setup_paths [find_timing_paths -to $pin -path_delay max]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $setup_room} {
+      puts $log [format "left: %s, %.1f ps of hold in %s mode, %.1f ps of setup in operation" \
+        $pin_name $slack $mode [get_property [lindex $setup_paths 0] slack]]
+      continue
+    }
+  }
+  lappend hold_pins [list $pin $slack $mode]
+}
+puts [format "%d nets within %.0f%% of the slew limit, %d inputs within %.0f ps of hold" \
+  [dict size $slew_nets] [expr {100 * $slew_share}] [llength $hold_pins] $hold_margin]
+
+# edits
+# The fillers come out to make room, and the router is told which nets
+# change. Every cell that stands is locked while the new ones are legalized,
+# so only those move.
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+# where a pin or a port stands, in microns
+proc object_location {object} {
+  if {[get_property $object is_port]} {
+    set box [[sta::sta_to_db_port $object] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $object] getBBox]
+  }
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a pin of a buffer that insert_buffer returned; the command appends a
+# number to the name that it is given
+proc buffer_pin {buffer pin_name} {
+  set pin [get_pins -of_objects $buffer -filter "lib_pin_name == $pin_name"]
+  if {[llength $pin] != 1} {
+    error "buffer [get_full_name $buffer] has no pin $pin_name"
+  }
+  return $pin
+}
+
+# nets whose pins change, by their database names
+set touched_nets [dict create]
+proc touch_net {net} {
+  set db_net [sta::sta_to_db_net $net]
+  dict set ::touched_nets [$db_net getName] $db_net
+}
+# Each slow net gets a buffer beside its driver. A net with one load over
+# 60 um away, such as a scan input's wire from its port to a lane's pin
+# (658 ps of slew at lane 3 in run T13), gets a repeater each 50 um on the
+# way instead, upright from the driver and then across, and a net with
+# more loads than a group gets a buffer for each group of its loads. Of
+# T13's pins over the limit at FF, eight were loads of one buffer's net of
+# 89 loads.
+set repeat_span 50.0
+set group_size 24
+set index 0
+dict for {net_name net} $slew_nets {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set driver_ports [get_ports -quiet -of_objects $net -filter "direction==input"]
+  set drivers [concat $drivers $driver_ports]
+  if {[llength $drivers] != 1} {
+    error "$net_name has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  lassign [object_location $driver] driver_x driver_y
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  set reach 0.0
+  foreach load $loads {
+    lassign [object_location $load] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  touch_net $net
+  if {[llength $loads] == 1 && $reach > 60.0} {
+    set load [lindex $loads 0]
+    lassign [object_location $load] load_x load_y
+    set rise [expr {$load_y - $driver_y}]
+    set run [expr {$load_x - $driver_x}]
+    set count [expr {int(ceil($reach / $repeat_span)) - 1}]
+    # from the load back to the driver, each repeater drives the one before
+    set target $load
+    for {set position $count} {$position >= 1} {incr position -1} {
+      set along [expr {$reach * $position / ($count + 1)}]
+      if {$along <= abs($rise)} {
+        set point [list $driver_x [expr {$driver_y + ($rise < 0 ? -$along : $along)}]]
+      } else {
+        set point [list [expr {$driver_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}] $load_y]
+      }
+      set name eco_slew_[incr index]
+      set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $target -location $point \
+        -buffer_name $name -net_name ${name}_net]
+      touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
+      set target [buffer_pin $buffer A]
+    }
+    puts $log [format "slew %s, %.0f um from %s to %s: %d repeaters (%s)" $net_name $reach \
+      [get_full_name $driver] [get_full_name $load] $count $slew_buffer]
+  } elseif {[llength $loads] > $group_size} {
+    # A net of many loads is split: its loads, in order along the row,
+    # make groups of at most group_size, each with a buffer at its centre.
+    set placed {}
+    foreach load $loads {
+      lappend placed [list $load {*}[object_location $load]]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($group_size)))}]
+    set per_group [expr {int(ceil([llength $placed] / double($groups)))}]
+    set names {}
+    for {set first 0} {$first < [llength $placed]} {incr first $per_group} {
+      set members [lrange $placed $first [expr {$first + $per_group - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      set name eco_slew_[incr index]
+      set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins [lmap member $members {lindex $member 0}] \
+        -location $centre -buffer_name $name -net_name ${name}_net]
+      touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
+      lappend names [get_full_name $buffer]
+    }
+    puts $log [format "slew %s, %d loads within %.0f um of %s, split in %d groups: %s (%s)" $net_name \
+      [llength $loads] $reach [get_full_name $driver] $groups [join $names " "] $slew_buffer]
+  } else {
+    set name eco_slew_[incr index]
+    set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -location [list $driver_x $driver_y] \
+      -buffer_name $name -net_name ${name}_net]
+    touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
+    puts $log [format "slew %s, %d loads within %.0f um of %s: %s (%s)" $net_name [llength $loads] \
+      $reach [get_full_name $driver] [get_full_name $buffer] $slew_buffer]
+  }
+}
+set index 0
+foreach item $hold_pins {
+  lassign $item pin slack mode
+  set net [get_nets -of_objects $pin]
+  set name eco_hold_[incr index]
+  set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [object_location $pin] \
+    -buffer_name $name -net_name ${name}_net]
+  touch_net $net
+  touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
+  puts $log [format "hold %s at %.1f ps in %s mode: %s (%s)" [get_full_name $pin] $slack $mode \
+    [get_full_name $buffer] $hold_cell]
+}
+close $log
+
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+}
+
+# The changed nets lose their wires and are routed again.
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file [report_path $eco_dir/${eco_name}_congestion.rpt]
+
+# detailed route
+# On a routed database the router can stop with DRT-1231, a pin without an
+# access point, on a net that the ECO left alone. The wires of that pin's
+# cell are then taken up too and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc [report_path $eco_dir/${eco_name}_route_drc.rpt] \
+      -droute_end_iter 64 -verbose 1} message]} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name]} {
+    error "detailed route stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "detailed route stopped on $inst_name, which is not in the design: $message"
+  }
+  puts "detailed route attempt $attempt stopped on $inst_name: its nets are routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set violations [detailed_route_num_drvs]
+set file [open [report_path $eco_dir/${eco_name}_route_summary.txt] w]
+puts $file "router_violations $violations"
+close $file
+if {$violations > 0} {
+  error "$violations routing violations left, see [report_path $eco_dir/${eco_name}_route_drc.rpt]"
+}
+
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+save_stage $eco_dir/$eco_name.odb
+write_def [build_path $eco_dir/$eco_name.def]
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [build_path $eco_dir/$eco_name.v]
+
+# timing with the new extraction, read back into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [build_path $eco_dir/$eco_name.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [build_path $eco_dir/$eco_name.spef]
+}
+read_constraints func
+report_timing_summary [report_path $eco_dir/${eco_name}_after.txt]
+report_check_types -max_slew -violators -digits 3 > [report_path $eco_dir/${eco_name}_slew_after.txt]
+report_cells [report_path $eco_dir/${eco_name}_cells.txt]
