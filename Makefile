@@ -52,13 +52,17 @@ TOP_RTL = $(call design_files,design.json)
 # source stamps
 # Stages depend on the content of their sources, not on their dates. Each
 # source has a checksum under build/stamps that is rewritten only when the
-# content changes, so a fresh checkout reruns nothing that is current.
+# content changes, so a fresh checkout reruns nothing that is current. The
+# stamps are written while make reads this file: made by a rule, a stamp
+# whose recipe ran counted as remade although its file stayed as it was,
+# and a fresh checkout rebuilt the lane from its scan stage.
+STAMPED_SOURCES := $(shell find flow constraints scripts eco rtl designs -type f \
+  ! -name '*.pyc' ! -path '*/__pycache__/*') design.json
+STAMP_STATUS := $(shell scripts/flow/stamp_sources.sh $(STAMPED_SOURCES) && echo ok)
+ifneq ($(STAMP_STATUS),ok)
+$(error the source stamps could not be written)
+endif
 source_stamps = $(patsubst %,build/stamps/%.sha256,$(1))
-
-build/stamps/%.sha256: %
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
 # The adder map is left out and ABC runs on its own after the generic passes,
