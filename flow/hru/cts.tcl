@@ -298,43 +298,112 @@ proc disconnect_repeated {buffer repeaters} {
   }
 }
 
-set mean_arrival [mean_register_arrival]
 set insertion [lane_insertion [file dirname [dict get $block_libs slow]]/hru_lane_clock.txt]
-set target [expr {$mean_arrival - $insertion}]
-puts [format "mean register arrival %.1f ps, lane insertion %.1f ps" $mean_arrival $insertion]
+set lane_buffers [dict create]
 foreach lane $lanes {
   set pin_box [[$lane findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best [lindex [nearest_leaf $leaves $pin_x $pin_y] 0]
-  set name [plain_name $lane]
-  set buffer [clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name [$lane findITerm clk] \
-    $pin_x [expr {$pin_y + 3000}]]
+  dict set lane_buffers [plain_name $lane] [clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+    [plain_name $lane] [$lane findITerm clk] $pin_x [expr {$pin_y + 3000}]]
+}
 
-  # The ancestors are tried from the root towards the leaf, and the search
-  # stops once the arrival is past the target and getting worse. From the
-  # leaf upwards, every lane tried every ancestor, since none reaches the
-  # target, at a minute of estimation each (first attempt of run T13).
-  set chosen {}
-  set chosen_error {}
-  foreach tap [lreverse [tree_ancestors $best]] {
-    set repeaters [connect_repeated $buffer $tap]
+# root delay
+# The lanes' pins stand on the band's lower edge, 60 to 250 um east of the
+# clock port, and each lane's own tree takes about 250 ps to its registers'
+# mean. From the tree's root net the farthest pin was reached at 222 ps at
+# the earliest, through two repeaters, while the top's registers averaged
+# 371 ps, so lanes 1 to 3 were clocked 28 to 101 ps after the top's
+# registers, and flat timing's mean arrival, from which the port budgets
+# count, moved 33 ps later than the top's (run T13). The top's tree is
+# therefore started later: buffers are put in a chain between the root net
+# and the tree's first buffer and the read-side clock gate, one at a time,
+# until the top's mean arrival reaches the latest lane's earliest arrival
+# plus the lanes' insertion, and each lane that is then early gets delay
+# buffers of its own.
+set root_buffer [$block findInst clkbuf_0_clk]
+if {$root_buffer eq "NULL"} {
+  error "the tree has no root buffer clkbuf_0_clk"
+}
+set root_net [[$root_buffer findITerm A] getNet]
+if {[[$gate_clock getNet] getName] ne [$root_net getName]} {
+  error "the read-side clock gate is not on the tree's root net [$root_net getName]"
+}
+# Every lane is fed from the root net through its repeaters, all four at
+# once, so that the root net carries its final load while it is measured.
+# Tapped from the chain instead, the lanes' wires slowed the chain, and the
+# top's mean arrival moved 64 ps later than it was measured (first attempt
+# of run T14).
+dict for {name buffer} $lane_buffers {
+  connect_repeated $buffer $root_net
+}
+estimate_parasitics -placement
+set earliest_lane 0.0
+dict for {name buffer} $lane_buffers {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "%s from the root net %s: %.1f ps at the earliest" $name [$root_net getName] $arrival]
+  set earliest_lane [expr {max($earliest_lane, $arrival)}]
+}
+set mean_arrival [mean_register_arrival]
+set needed [expr {$earliest_lane + $insertion}]
+puts [format "mean register arrival %.1f ps, lane insertion %.1f ps, needed %.1f ps" \
+  $mean_arrival $insertion $needed]
+lassign [$root_buffer getLocation] root_x root_y
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain_sinks [list [$root_buffer findITerm A] $gate_clock]
+set feed $root_net
+set stage 0
+while {$mean_arrival < $needed - 5.0} {
+  if {[incr stage] > 12} {
+    error "twelve root delay buffers leave the mean arrival at $mean_arrival ps, short of $needed ps"
+  }
+  set chain_buffer [odb::dbInst_create $block $chain_master clkbuf_root_delay_$stage]
+  set chain_net [odb::dbNet_create $block clknet_root_delay_$stage]
+  $chain_net setSigType CLOCK
+  [$chain_buffer findITerm A] connect $feed
+  [$chain_buffer findITerm Y] connect $chain_net
+  $chain_buffer setLocation [expr {$root_x - $stage * [ord::microns_to_dbu 1.0]}] $root_y
+  $chain_buffer setPlacementStatus PLACED
+  foreach sink $chain_sinks {
+    $sink disconnect
+    $sink connect $chain_net
+  }
+  set feed $chain_net
+  estimate_parasitics -placement
+  set mean_arrival [mean_register_arrival]
+  puts [format "root delay buffer %d: mean register arrival %.1f ps" $stage $mean_arrival]
+}
+
+# Each lane that is early gets delay buffers of the chain's kind ahead of
+# its clock buffer, one at a time, until it is within half a stage of its
+# target.
+set target [expr {$mean_arrival - $insertion}]
+puts [format "mean register arrival %.1f ps, lane insertion %.1f ps, lane pin target %.1f ps" \
+  $mean_arrival $insertion $target]
+set half_stage 13.0
+dict for {name buffer} $lane_buffers {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set count 0
+  lassign [$buffer getLocation] buffer_x buffer_y
+  while {$arrival < $target - $half_stage} {
+    if {[incr count] > 8} {
+      error "eight delay buffers leave $name at $arrival ps, short of $target ps"
+    }
+    set delay [odb::dbInst_create $block $chain_master clkbuf_${name}_delay_$count]
+    set delay_net [odb::dbNet_create $block clknet_${name}_delay_$count]
+    $delay_net setSigType CLOCK
+    set feed_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $feed_net
+    [$delay findITerm Y] connect $delay_net
+    [$buffer findITerm A] connect $delay_net
+    $delay setLocation [expr {$buffer_x - $count * [ord::microns_to_dbu 1.0]}] $buffer_y
+    $delay setPlacementStatus PLACED
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    disconnect_repeated $buffer $repeaters
-    set error [expr {abs($arrival - $target)}]
-    if {$chosen_error eq {} || $error < $chosen_error} {
-      set chosen $tap
-      set chosen_error $error
-      set chosen_arrival $arrival
-      set chosen_count [llength $repeaters]
-    } elseif {$arrival > $target} {
-      break
-    }
   }
-  connect_repeated $buffer $chosen
-  puts [format "%s clocked from %s through %d repeaters, arrival %.1f ps against %.1f" $name \
-    [$chosen getName] $chosen_count $chosen_arrival $target]
+  puts [format "%s clocked from %s through its repeaters and %d delay buffers, arrival %.1f ps against %.1f" \
+    $name [$root_net getName] $count $arrival $target]
 }
 
 # port registers
