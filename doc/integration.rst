@@ -212,11 +212,11 @@ every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
 
 The static IR drop, with each SRAM at 4 mW and each lane at the power of
 its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.95% on
-VSS at the top (run T13) and 0.52% and 0.47% inside a lane (run L7), within
+VSS at the top (run T14) and 0.52% and 0.47% inside a lane (run L7), within
 the shares of 2% and 1%. Their sum, 1.44% and 1.42%, bounds each rail's
-drop from the block's straps to any cell. The whole block takes 310.8 mW on
-the workload at TT and 1,040 ps, 317.0 mW at 1,000 ps (runs T13 and
-T13-ECO).
+drop from the block's straps to any cell. The whole block takes 310.9 mW on
+the workload at TT and 1,040 ps, 317.0 mW at 1,000 ps (runs T14 and
+T14-ECO).
 
 Caveats
 -------
@@ -227,7 +227,8 @@ Caveats
   and DRC and LVS stop at their pins.
 * LVS traces metal to the cells' pins and extracts no devices.
 
-The figures here come from runs L7 and T13. The top is not signed off: its
-open items are listed in signoff/pending, and flat timing across both
-levels misses by 6.6 ps on input-port paths at 1,040 ps and by 0.3 ps in
-shift hold at both steppings (runs/runs.rst, T13).
+The figures here come from runs L7 and T14. The top gives SIGNOFF PASS at 1,040 ps,
+and at 1,000 ps SIGNOFF OPEN on one 'tool:' item only (the levels check, which
+waits for the lane's 1,000 ps run, itself open on two 'tool:' items); flat
+timing across both levels passes in both modes at both steppings (runs/runs.rst,
+T14). No `make signoff` from a clean checkout has run yet.

@@ -545,10 +545,12 @@ BUFx4 cells, with the read-side clock gates as branch points, and the ring
 clock has a tree of its own. The SRAMs are on the register tree. In a lane
 they hang under the clock gate of their set. At the top each mask SRAM is
 driven by a buffer beside the nearest leaf buffer of the free clock. Each
-lane's clock pin is driven from the tree net that brings the lane's registers
-closest to the mean arrival at the top's registers, counting the insertion
-delay that the lane's timing view gives, through a repeater for each 60 um
-of the wire. The registers more than 30 um from their leaf buffer get one
+lane's clock pin is driven from the tree's root net through a repeater for
+each 60 um of the wire. The top's tree starts behind a chain of delay
+buffers, as many as bring the mean arrival at the top's registers to the
+farthest lane's arrival plus the insertion delay that the lane's timing
+view gives, and each nearer lane gets delay buffers of its own until its
+registers are within half a buffer of that mean. The registers more than 30 um from their leaf buffer get one
 buffer for each quadrant around the leaf, at their centre. The registers on
 port paths that the tree clocks 5 ps or more after the mean are moved to a
 buffer for each leaf, under a branch buffer beside an earlier net of their

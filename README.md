@@ -10,28 +10,35 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes, run T13](runs/hru_final.png)
+![routed top with its four lanes, run T14](runs/hru_final.png)
 
-The design is not signed off. The lane gives SIGNOFF PASS at 1,040 ps at
-its locked outline (run L7), and passes every timing check at 1,000 ps with
-no change (its ECO run), where only the ECO's frozen-layout check and its 4%
-goal stay open, because the tool cannot compare a layout that did not
-change. The top (T13, commit d23b14b) is built against the lanes' views
-with their wires (run L7-V). It routes with no overflow and no routing
-violation, and sign-off at 1,040 ps, and at 1,000 ps after 120 more Vt
-swaps, passes every setup check, hold in operation, port skew (49.5 ps at
-FF against 52 ps; T12: 64.2 ps), DRC, LVS, IR drop, power, bench,
-gate-level bench, equivalence and mutants. Both runs gave SIGNOFF FAIL on
-shift-mode hold at FF, 4.8 ps short on 2 of 15,119 endpoints (a scan input
-of a port register that the tree stage moved), which had no pending row
-yet, and on the port-skew row that they showed fixed (now removed); they
-are open on 3 pins over the slew limit at SS and 8 at FF (T12: 24). With
-the current pending file the hold miss stands open beside the slew pins,
-as a partial run on T13 shows. Flat timing across both levels
-misses by 6.6 ps in operation at 1,040 ps (input-port paths, counted from a
-mean that the late lanes move) and by 0.3 ps in shift hold at both
-steppings, and passes in operation at 1,000 ps. The misses, with their
-causes, are listed in signoff/pending and runs/runs.rst (T13).
+At the first stepping, 1,040 ps, both levels give SIGNOFF PASS: the lane
+at its locked outline (run L7) and the top (run T14). At the second
+stepping, 1,000 ps, neither is signed off: each passes every timing and
+layout check, and each is SIGNOFF OPEN on 'tool:' rows only. The lane meets
+1,000 ps with no change (its ECO run), so the ECO's frozen-layout check and
+its 4% goal cannot compare a layout that did not change; the top's levels
+check takes the lane only with the lane's own run at PASS. These runs were
+made stage by stage on the kept build folder; the release run, `make
+signoff` from a clean checkout, has not run yet.
+
+The top (T14, commit 9d3831f) is built against the lanes' views with their
+wires (run L7-V). Its tree starts behind three delay buffers, so that the
+lanes, fed from the tree's root, are clocked with the top's registers
+(445.7 ps at the top, 440.9 to 457.8 ps in the lanes; T13: 354.6 to 461.7
+ps against 360.3 ps). It routes with no overflow and no routing violation;
+a routed ECO then buffers 17 slow nets with 58 buffers and delays 16
+inputs short of hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at
+1,040 ps passes every check (setup +20.9 ps, hold +11.2 ps in operation and
++9.6 ps in shift, port skew 44.0 ps at FF against 52 ps, no pin over the
+slew limit; T13 failed on shift hold and was open on slew). At 1,000 ps, after
+5 more Vt swaps (0.01% of instances), every check passes (setup +7.7 ps)
+but levels, which takes a hardened block only with its own run at PASS,
+while the lane's 1,000 ps run stays OPEN on its two tool items.
+Flat timing across both levels passes in both modes at both steppings
+(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps; T13: -6.6 ps and
+-0.3 ps). What is open is listed in signoff/pending and runs/runs.rst
+(T14).
 
 ## Targets and results
 
@@ -40,27 +47,29 @@ Figures are at SS with 5% derates and 30 ps of setup uncertainty, from
 itself) unless the row says otherwise. Paths through the SRAMs rest on their
 typical-only model and are estimates. Each run is recorded in runs/runs.rst
 with the commit it was built from; L7 was built by make from commits
-7ef6c7e and d22cb5c, T13 from d23b14b, against L7's views as written again
-by 6b4c4dc (L7-V).
+7ef6c7e and d22cb5c, T14 from 9d3831f (on T13's placement of d23b14b),
+against L7's views as written again by 6b4c4dc (L7-V). No `make signoff`
+from a clean checkout has run yet: the T14 figures come from make stages on
+the kept build folder, with sign-off and the own checks run one by one.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L7 and T13 sign-off |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +6.0 ps, hold +5.9 ps in operation (FF), shift hold -4.8 ps at FF on 2 endpoints (missed); flat across both levels: setup -6.6 ps (missed), hold +3.5 ps in operation, shift hold -0.3 ps (missed) | L7, T13 |
-| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +31.8 ps with 120 swaps after the 70 of its closing stage (0.40% of 47,865 in all; 0.25% by the sign-off goal), shift hold -4.8 ps at FF (missed); flat: setup +10.0 ps, hold +3.5 ps, shift hold -0.3 ps (missed) | L7-ECO, T13-ECO |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.10% at both steppings; 0.02% over all levels (0.03% after the ECO) | L7, T13 |
-| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L7, T13 |
-| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L7, T13 |
-| channels between lanes | at most 12 um | 1.728 um, no rows | T13 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L7, T13 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L7, T13 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L7, T13 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,865 placed; 160,009 over all levels | L7, T13 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L7, T13 |
-| power on the workload, TT | - | top 310.8 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T13, T13-ECO |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L7 and T14 sign-off |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L7, T14 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L7-ECO, T14-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L7, T14 |
+| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L7, T14 |
+| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L7, T14 |
+| channels between lanes | at most 12 um | 1.728 um, no rows | T14 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L7, T14 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L7, T14 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L7, T14 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L7, T14 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L7, T14 |
+| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T14, T14-ECO |
 | coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
 | mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top SIGNOFF FAIL at both steppings on shift hold at FF (-4.8 ps), open on slew (signoff/pending) | L7, L7-ECO, T13, T13-ECO |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on the levels check's tool item only | L7, L7-ECO, T14, T14-ECO |
 
 The top is 2.7 times the planned cell count of its own logic. In a synthesis
 of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
@@ -113,11 +122,11 @@ final netlists and runs in `make signoff`.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T13 and T13-ECO, simulation 27 and 25 min) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L7) | passes (T13) |
-| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L7, L7-ECO) | passes, 0.10% at the top and 0.02% over all levels at 1,040 ps, 0.10% and 0.03% at 1,000 ps (T13, T13-ECO) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L7) | passes, 50.6% (T13) |
-| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | fails on T13 with L7 at 1,040 ps: func setup -6.6 ps (input-port paths), hold +3.5 ps, shift hold -0.3 ps, global hold path setup +170.1 ps and hold +329.8 ps; on T13-ECO with L7-ECO at 1,000 ps func passes (+10.0 ps, +3.5 ps) and shift hold fails (-0.3 ps). Its bad-input test passes, and since T13 it fails when it finds no global hold path (T12's figure left out lane 2) |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T14 and T14-ECO, simulation 24 and 21 min) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L7) | passes (T14) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L7, L7-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T14, T14-ECO) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L7) | passes, 50.6% (T14) |
+| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T14 with L7 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T14-ECO with L7-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps (T13: -6.6 ps and -0.3 ps at 1,040 ps). Its bad-input test passes, and it fails when it finds no global hold path |
 
 ## Documents
 
@@ -136,7 +145,7 @@ final netlists and runs in `make signoff`.
 | model | bit-exact reference model |
 | tb, tests/cases | the self-checking top-level testbench and its cases, generated by tests/cases/generate.py; the four-state benches and an SRAM model for them |
 | constraints | SDC by level and mode (`func`, `shift`) |
-| eco | the timing ECO script of the second stepping, run on each level's final database |
+| eco | the routed ECO (`route_fix.tcl`: slew buffers and hold delay cells, with an incremental route) and the Vt-swap script (`timing_swap.tcl`) that close the top at 1,040 ps, and the latter again for the second stepping on each level's final database |
 | flow | the Tcl flow: setup, floorplan, power grid, placement and clock tree per level; routing and the final stage shared |
 | scripts | scan replacement and stitching, abstract views, the own checks, CI and sign-off drivers |
 | signoff | sign-off configurations of both steppings with their shared parts, the locked limits and the pending list |
@@ -156,7 +165,7 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
-| `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing Vt-swap stage at 1,040 ps (build/hru/close), which is signed off |
+| `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing stages at 1,040 ps (build/hru/close): the routed ECO, then Vt swaps; the closed database is signed off |
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
