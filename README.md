@@ -10,66 +10,70 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes, run T14](runs/hru_final.png)
+![routed top with its four lanes, release run T15](runs/hru_final.png)
 
-At the first stepping, 1,040 ps, both levels give SIGNOFF PASS: the lane
-at its locked outline (run L7) and the top (run T14). At the second
-stepping, 1,000 ps, neither is signed off: each passes every timing and
-layout check, and each is SIGNOFF OPEN on 'tool:' rows only. The lane meets
-1,000 ps with no change (its ECO run), so the ECO's frozen-layout check and
-its 4% goal cannot compare a layout that did not change; the top's levels
-check takes the lane only with the lane's own run at PASS. These runs were
-made stage by stage on the kept build folder; the release run, `make
-signoff` from a clean checkout, has not run yet.
+Release 1.0 is the build of commit 07c63c2 by `make signoff` from a clean
+checkout with an empty build folder (runs L8 and T15, 283 minutes on 15
+cores); the commits after it add only its records and documents. At the
+first stepping, 1,040 ps, both levels give SIGNOFF PASS in that run: the
+lane at its locked outline (L8) and the top (T15). At the second stepping,
+1,000 ps, neither is signed off: each passes every timing and layout check,
+and each is SIGNOFF OPEN on 'tool:' rows only. The lane meets 1,000 ps with
+no change (L8-ECO), so the ECO's frozen-layout check and its 4% goal cannot
+compare a layout that did not change; the top's levels check takes the lane
+only with the lane's own run at PASS (T15-ECO). The own checks pass on the
+release's databases at both steppings. The release run repeated the kept
+runs L7 and T14 exactly at the same thread count (the same stage logs where
+compared, the same netlists and lane views, the same sign-off figures), so
+the records of those runs describe how the design got here. `make signoff`
+ends with exit status 1, as its script counts the two OPEN verdicts as not
+passed. The hand-off views of both levels at both steppings were
+built by make in the same clone after the run (integration notes, Views).
 
-The top (T14, commit 9d3831f) is built against the lanes' views with their
-wires (run L7-V). Its tree starts behind three delay buffers, so that the
-lanes, fed from the tree's root, are clocked with the top's registers
-(445.7 ps at the top, 440.9 to 457.8 ps in the lanes; T13: 354.6 to 461.7
-ps against 360.3 ps). It routes with no overflow and no routing violation;
-a routed ECO then buffers 17 slow nets with 58 buffers and delays 16
-inputs short of hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at
-1,040 ps passes every check (setup +20.9 ps, hold +11.2 ps in operation and
-+9.6 ps in shift, port skew 44.0 ps at FF against 52 ps, no pin over the
-slew limit; T13 failed on shift hold and was open on slew). At 1,000 ps, after
-5 more Vt swaps (0.01% of instances), every check passes (setup +7.7 ps)
-but levels, which takes a hardened block only with its own run at PASS,
-while the lane's 1,000 ps run stays OPEN on its two tool items.
+The top is built against the lanes' views with their wires. Its tree starts
+behind three delay buffers, so that the lanes, fed from the tree's root, are
+clocked with the top's registers (445.7 ps at the top, 440.9 to 457.8 ps in
+the lanes). It routes with no overflow and no routing violation; a routed
+ECO then buffers 17 slow nets with 58 buffers and delays 16 inputs short of
+hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at 1,040 ps passes
+every check (setup +20.9 ps, hold +11.2 ps in operation and +9.6 ps in
+shift, port skew 44.0 ps at FF against 52 ps, no pin over the slew limit).
+At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every check passes
+(setup +7.7 ps) but levels, which takes a hardened block only with its own
+run at PASS, while the lane's 1,000 ps run stays OPEN on its two tool items.
 Flat timing across both levels passes in both modes at both steppings
-(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps; T13: -6.6 ps and
--0.3 ps). What is open is listed in signoff/pending and runs/runs.rst
-(T14).
+(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps). What is open is listed
+in signoff/pending and runs/runs.rst (release 1.0).
 
 ## Targets and results
 
 Figures are at SS with 5% derates and 30 ps of setup uncertainty, from
-`signoff run` on the routed databases (with parasitics that it extracts
-itself) unless the row says otherwise. Paths through the SRAMs rest on their
-typical-only model and are estimates. Each run is recorded in runs/runs.rst
-with the commit it was built from; L7 was built by make from commits
-7ef6c7e and d22cb5c, T14 from 9d3831f (on T13's placement of d23b14b),
-against L7's views as written again by 6b4c4dc (L7-V). No `make signoff`
-from a clean checkout has run yet: the T14 figures come from make stages on
-the kept build folder, with sign-off and the own checks run one by one.
+`signoff run --record` in the release run (commit 07c63c2, runs/signoff.csv)
+on the routed databases (with parasitics that it extracts itself) unless the
+row says otherwise. Paths through the SRAMs rest on their typical-only model
+and are estimates. Each run is recorded in runs/runs.rst with the commit it
+was built from. L8, L8-ECO, T15 and T15-ECO are the release run's levels
+and steppings; their figures equal those of L7, L7-ECO, T14 and T14-ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L7 and T14 sign-off |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L7, T14 |
-| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L7-ECO, T14-ECO |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L7, T14 |
-| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L7, T14 |
-| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L7, T14 |
-| channels between lanes | at most 12 um | 1.728 um, no rows | T14 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L7, T14 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L7, T14 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L7, T14 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L7, T14 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L7, T14 |
-| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T14, T14-ECO |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci` |
-| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on the levels check's tool item only | L7, L7-ECO, T14, T14-ECO |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L8 and T15 sign-off |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L8, T15 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L8-ECO, T15-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L8, T15 |
+| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L8, T15 |
+| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L8, T15 |
+| channels between lanes | at most 12 um | 1.728 um, no rows | T15 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L8, T15 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L8, T15 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L8, T15 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L8, T15 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L8, T15 |
+| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T15, T15-ECO |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci`, L8 and T15 sign-off |
+| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci`, L8 and T15 sign-off |
+| ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, ECO script's count; sign-off's goal cannot read it, see the pending list); top 5 of 47,886 (0.01%, sign-off goal) after the first stepping's routed ECO (58 buffers, 16 delay cells) and 82 closing swaps (0.17%) | L8-ECO, T15-ECO |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on the levels check's tool item only | L8, L8-ECO, T15, T15-ECO |
 
 The top is 2.7 times the planned cell count of its own logic. In a synthesis
 of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
@@ -95,8 +99,8 @@ lane is tested where it stands, as `dut.u_lane0` to `u_lane3`.
 | item | result | run |
 |---|---|---|
 | throughput, back-to-back 14,336-element vectors | 1,859 cycles a vector (limit 1,912) | bench workload |
-| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage` |
-| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants` |
+| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage`, and the L8 and T15 sign-off runs |
+| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants`, and the L8 and T15 sign-off runs |
 | gate-level bench, synthesized and final lane netlist | 24 of 24 | lane sign-off run, L4 |
 
 Surviving mutants, each with the reason no test reaches it:
@@ -104,11 +108,11 @@ Surviving mutants, each with the reason no test reaches it:
 | level | mutant | reason |
 |---|---|---|
 | hru_lane | `u_array.loading[174]` inverted (lane_array) | equivalent: the register holds its value through a mux that reads the inverted output, so the stored bit flips every cycle while row 10 is not written, and the only reader samples it an even number of cycles after the write for every R that uses row 10 (R = 12 to 28, `pairs` odd); not proved by a tool |
-| hru_lane | bit 32 of `lane_matrix` entry 227 | the entry is m = 28 with r = 2, which needs k = 11, a header that the ingress rejects; only a lane-level bench driving `dist_k` = 11 could reach it |
-| hru_lane | the lane's descriptor taken on every beat, not only the first | the top holds `dist_exp` for the whole vector, so no input reaches it from the top |
-| hru | `occupancy[3]` stuck at 0 in the egress's busy flag | the hold rises at five tiles, so the FIFO holds at most seven by the specification's reasoning and never reaches eight; not proved |
-| hru | the descriptor queue's full flag at 6 instead of 4 | the ingress waits for a free buffer set, so by reasoning at most three descriptors are queued and the flag never rises; not proved |
-| hru | reset value of `dist_last` | the lanes read `dist_last` only with `dist_valid`, which is low in reset |
+| hru_lane | bit 32 of `lane_matrix` entry 227 | the entry is m = 28 with r = 2, which needs k = 11, a header that the ingress rejects; only a lane-level bench driving `dist_k` = 11 could reach it, and the project has none; not proved by a tool |
+| hru_lane | the lane's descriptor taken on every beat, not only the first | the top holds `dist_exp` for the whole vector, so by reasoning no input reaches it from the top; not proved by a tool |
+| hru | `occupancy[3]` stuck at 0 in the egress's busy flag | the hold rises at five tiles, so the FIFO holds at most seven by the specification's reasoning and never reaches eight; not proved by a tool |
+| hru | the descriptor queue's full flag at 6 instead of 4 | the ingress waits for a free buffer set, so by reasoning at most three descriptors are queued and the flag never rises; not proved by a tool |
+| hru | reset value of `dist_last` | the lanes read `dist_last` only with `dist_valid`, which is low in reset; by reasoning, not proved by a tool |
 
 Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 `default` of the ingress's state case (no state reaches it).
@@ -118,15 +122,16 @@ Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 `signoff` does not measure these, so the project has short scripts of its
 own, each with a test under tests/checks that shows it failing on a bad
 input. The tests run in CI, except flat timing's, which needs both levels'
-final netlists and runs in `make signoff`.
+final netlists and runs in `make signoff`. Every figure below comes from the
+release run, `make signoff` from a clean checkout of commit 07c63c2.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L7) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T14 and T14-ECO, simulation 24 and 21 min) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L7) | passes (T14) |
-| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L7, L7-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T14, T14-ECO) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L7) | passes, 50.6% (T14) |
-| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T14 with L7 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T14-ECO with L7-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps (T13: -6.6 ps and -0.3 ps at 1,040 ps). Its bad-input test passes, and it fails when it finds no global hold path |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L8, simulation 102 s) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T15 and T15-ECO, simulation 1,440 s and 1,553 s) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L8) | passes (T15) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L8, L8-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T15, T15-ECO) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L8) | passes, 50.6% (T15) |
+| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T15 with L8 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T15-ECO with L8-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps. Its bad-input test passes, and it fails when it finds no global hold path |
 
 ## Documents
 
@@ -169,9 +174,10 @@ only its SIGNOFF PASS counts as signed off.
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
-| `make signoff` | both steppings of every level from a clean checkout to GDS, `signoff run` on each level and stepping, then the own checks; hours, outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 283 minutes on 15 cores at `THREADS=8`, outside CI |
 
-Runs pin their thread count with `THREADS` (default 4). A stage is rebuilt
+Runs pin their thread count with `THREADS` (default 4; the release run uses
+8, as did L7 and T14, which it repeated exactly). A stage is rebuilt
 when the content of a file it reads changes: each source has a checksum
 under build/stamps that is rewritten only then. Synthesis likewise replaces
 its netlist only when the content changed.
