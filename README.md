@@ -43,11 +43,7 @@ At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every check passes
 run at PASS, while the lane's 1,000 ps run stays OPEN on its two tool items.
 Flat timing across both levels passes in both modes at both steppings
 (+28.7 ps setup and +2.3 ps shift hold at 1,040 ps). What is open is listed
-in signoff/pending and runs/runs.rst (release 1.0). One weakness is known beside
-them: OpenSTA warns that the top's path delay to the buffers beside the
-lanes' hold pins ends on no valid endpoint (STA-1551), so that bound may go
-unchecked in the flow and in sign-off; flat timing measures the global hold
-path itself and stands in (setup +106.4 ps, hold +315.5 ps).
+in signoff/pending and runs/runs.rst (release 1.0).
 
 ## Targets and results
 
