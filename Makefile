@@ -77,19 +77,36 @@ SYNTH_ENV = DESIGN_TOP=$(1) BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports \
 
 # A stage writes its netlist beside the old one and replaces it only when the
 # content changed, so that later stages are not rerun for an RTL comment.
+# Synthesis depends on one stamp over all its sources (written while make
+# reads this file, like the sources' own stamps). At the end of the recipe
+# the synthesis stamp, and the sources' stamp when the netlist is unchanged,
+# take the date of the netlist, or of a newer kit library, which the netlist
+# then takes too. The netlist is then never older than the synthesis stamp,
+# so that make -q and make -n report synthesis as current whenever make
+# itself would rerun nothing.
+synth_inputs = build/stamps/synth/$(1).sha256
+LANE_SYNTH_SOURCES := $(LANE_RTL) designs/hru_lane.json flow/common/synth.tcl
+TOP_SYNTH_SOURCES := $(TOP_RTL) design.json flow/common/synth.tcl
+SYNTH_STAMP_STATUS := $(shell scripts/flow/stamp_group.sh $(call synth_inputs,hru_lane) $(LANE_SYNTH_SOURCES) \
+  && scripts/flow/stamp_group.sh $(call synth_inputs,hru) $(TOP_SYNTH_SOURCES) && echo ok)
+ifneq ($(SYNTH_STAMP_STATUS),ok)
+$(error the synthesis source stamps could not be written)
+endif
+
 define synthesize
 	@mkdir -p build/$(1)/reports build/$(1)/logs
 	$(SYNTH_ENV) RTL_FILES="$(2)" BLACKBOX_MODULES="$(3)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  $(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/common/synth.tcl
 	cmp -s build/$(1)/1_synth.v.new build/$(1)/1_synth.v \
 	  && rm build/$(1)/1_synth.v.new || mv build/$(1)/1_synth.v.new build/$(1)/1_synth.v
-	@touch $@
+	newest=$$(ls -t build/$(1)/1_synth.v $(SYNTH_LIBS) | head -n 1) \
+	  && touch -r $$newest build/$(1)/1_synth.v $(call synth_inputs,$(1)) $@
 endef
 
-build/hru_lane/1_synth.stamp: $(call source_stamps,$(LANE_RTL) designs/hru_lane.json flow/common/synth.tcl) $(SYNTH_LIBS)
+build/hru_lane/1_synth.stamp: $(call synth_inputs,hru_lane) $(SYNTH_LIBS)
 	$(call synthesize,hru_lane,$(LANE_RTL),)
 
-build/hru/1_synth.stamp: $(call source_stamps,$(TOP_RTL) design.json flow/common/synth.tcl) $(SYNTH_LIBS)
+build/hru/1_synth.stamp: $(call synth_inputs,hru) $(SYNTH_LIBS)
 	$(call synthesize,hru,$(TOP_RTL),hru_lane)
 
 build/%/1_synth.v: build/%/1_synth.stamp ;
@@ -245,19 +262,21 @@ build/%/eco/7_eco_layout.png: build/%/eco/7_eco.gds $(call source_stamps,scripts
 
 # The ECO's configurations read the design with the core clock at 1,000 ps,
 # which the bench then runs.
-build/hru_lane/eco/design_1000.json: designs/hru_lane.json
-build/hru/eco/design_1000.json: design.json
+build/hru_lane/eco/design_1000.json: DESIGN_CONFIG := designs/hru_lane.json
+build/hru/eco/design_1000.json: DESIGN_CONFIG := design.json
+build/hru_lane/eco/design_1000.json: $(call source_stamps,designs/hru_lane.json)
+build/hru/eco/design_1000.json: $(call source_stamps,design.json)
 build/%/eco/design_1000.json:
 	@mkdir -p $(@D)
-	jq '(.clocks[] | select(.port == "clk")) |= (.period_ns = 1.0 | .target_ns = 1.0)' $< > $@
+	jq '(.clocks[] | select(.port == "clk")) |= (.period_ns = 1.0 | .target_ns = 1.0)' $(DESIGN_CONFIG) > $@
 
 lane-eco: build/hru_lane/eco/design_1000.json build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco_layout.png
 top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_eco_layout.png
 
 # hand-off views
-# Each level and stepping gets its GDS, LEF, Liberty at SS, TT and FF, final
-# netlist, extracted wires and one SDC a mode, with every number resolved,
-# and a list of their checksums. The top's views are written like the
+# Each level and stepping gets its GDS, DEF, LEF, Liberty at SS, TT and FF,
+# final netlist, extracted wires and one SDC a mode, with every number
+# resolved, and a list of their checksums. The top's views are written like the
 # lane's, one corner a session.
 TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru.func.sdc constraints/hru.common.sdc)
 
@@ -283,6 +302,7 @@ build/hru/eco/hru_fast.lib: build/hru/eco/7_eco.odb $(TOP_VIEW_DEPS)
 define handoff
 	@mkdir -p $(2)
 	cp build/$(1)/$(3).gds $(2)/$(1).gds
+	cp build/$(1)/$(3).def $(2)/$(1).def
 	cp build/$(1)/$(4)$(1).lef $(2)/$(1).lef
 	for corner in slow typical fast; do cp build/$(1)/$(4)$(1)_$$corner.lib $(2)/$(1)_$$corner.lib || exit 1; done
 	cp build/$(1)/$(4)$(1)_clock.txt $(2)/$(1)_clock.txt
@@ -292,22 +312,22 @@ define handoff
 	  VIEW_SOURCE=$(3).odb VIEW_MODE=$$mode VIEW_OUT=$(2)/$(1).$$mode.sdc \
 	    $(call run_stage,$(1),handoff_$(notdir $(2))_$$mode,scripts/flow/write_sdc.tcl) || exit 1; \
 	done
-	cd $(2) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_clock.txt \
+	cd $(2) && sha256sum $(1).gds $(1).def $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_clock.txt \
 	  $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc > SHA256SUMS
 endef
 
 HANDOFF_SDC_DEPS = $(call source_stamps,scripts/flow/write_sdc.tcl)
 
-build/handoff/hru_lane/1040/SHA256SUMS: build/hru_lane/6_final.gds $(LANE_VIEWS) build/hru_lane/6_final.v $(HANDOFF_SDC_DEPS)
+build/handoff/hru_lane/1040/SHA256SUMS: build/hru_lane/6_final.gds build/hru_lane/6_final.def $(LANE_VIEWS) build/hru_lane/6_final.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru_lane,$(@D),6_final,)
 
-build/handoff/hru_lane/1000/SHA256SUMS: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco.v $(HANDOFF_SDC_DEPS)
+build/handoff/hru_lane/1000/SHA256SUMS: build/hru_lane/eco/7_eco.gds build/hru_lane/eco/7_eco.def build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_typical.lib build/hru_lane/eco/hru_lane_fast.lib build/hru_lane/eco/7_eco.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru_lane,$(@D),eco/7_eco,eco/)
 
-build/handoff/hru/1040/SHA256SUMS: build/hru/close/6_final.gds build/hru/close/hru.lef build/hru/close/hru_slow.lib build/hru/close/hru_typical.lib build/hru/close/hru_fast.lib build/hru/close/6_final.v $(HANDOFF_SDC_DEPS)
+build/handoff/hru/1040/SHA256SUMS: build/hru/close/6_final.gds build/hru/close/6_final.def build/hru/close/hru.lef build/hru/close/hru_slow.lib build/hru/close/hru_typical.lib build/hru/close/hru_fast.lib build/hru/close/6_final.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru,$(@D),close/6_final,close/)
 
-build/handoff/hru/1000/SHA256SUMS: build/hru/eco/7_eco.gds build/hru/eco/hru.lef build/hru/eco/hru_slow.lib build/hru/eco/hru_typical.lib build/hru/eco/hru_fast.lib build/hru/eco/7_eco.v $(HANDOFF_SDC_DEPS)
+build/handoff/hru/1000/SHA256SUMS: build/hru/eco/7_eco.gds build/hru/eco/7_eco.def build/hru/eco/hru.lef build/hru/eco/hru_slow.lib build/hru/eco/hru_typical.lib build/hru/eco/hru_fast.lib build/hru/eco/7_eco.v $(HANDOFF_SDC_DEPS)
 	$(call handoff,hru,$(@D),eco/7_eco,eco/)
 
 handoff: build/handoff/hru_lane/1040/SHA256SUMS build/handoff/hru/1040/SHA256SUMS

@@ -24,6 +24,11 @@ checksums (SHA256SUMS). None of them is kept in the repository.
    * - ``hru.gds``
      - the layout with the four lanes' layouts merged; the SRAMs are empty
        cells of the kit's ``fakeram_256x64``
+   * - ``hru.def``
+     - the placed and routed layout as the stage wrote it, with the lanes as
+       instances of ``hru_lane``; the lane's folder holds the lane's own. At
+       the second stepping the frozen check of sign-off compares the lane's
+       ECO database against the lane's first-stepping DEF
    * - ``hru.lef``
      - abstract: outline, pins, and every layer up to M7 blocked except at
        the pins

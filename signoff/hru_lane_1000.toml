@@ -16,8 +16,13 @@ vars = { CLK_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/hru_lane.shift.sdc"]
 
+# The start is the first stepping's layout as its final stage wrote it in
+# DEF. The lane meets 1,000 ps as routed, so its ECO database is the first
+# stepping's byte for byte, and the check takes no database as the start of
+# itself; read from the DEF, the first stepping's layout is compared with the
+# second stepping's database as two separate layouts.
 [frozen]
-start = "build/hru_lane/6_final.odb"
+start = "build/hru_lane/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO may only swap cells for faster flavours of the same footprint; the netlist function, floorplan, pins and clock tree of the first stepping stay"
 

@@ -172,7 +172,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
 | `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing stages at 1,040 ps (build/hru/close): the routed ECO, then Vt swaps; the closed database is signed off |
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
-| `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
+| `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
 | `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 283 minutes on 15 cores at `THREADS=8`, outside CI |
 
