@@ -18,9 +18,9 @@ module hru_scale (
   logic [3:0]  factor_exponent;
   logic [8:0]  offset;
 
-  logic [8:1]  valid;
-  logic [8:1]  last;
-  logic [8:0]  offset_stage [1:6];
+  logic [4:1]  valid;
+  logic [4:1]  last;
+  logic [8:0]  offset_stage [1:3];
 
   assign desc_m = tile_desc[13:12];
   assign desc_k = tile_desc[11:8];
@@ -68,19 +68,20 @@ module hru_scale (
   assign offset = 9'(desc_exp) + 9'(factor_exponent) - 9'(desc_k[3:1]);
 
   // control pipeline
+  // The elements take four cycles and read the offset in their last.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       last <= '0;
     end else begin
-      valid <= {valid[7:1], tile_valid};
-      last <= {last[7:1], tile_last};
+      valid <= {valid[3:1], tile_valid};
+      last <= {last[3:1], tile_last};
     end
   end
 
   always_ff @(posedge clk) begin
     offset_stage[1] <= offset;
-    for (int s = 2; s <= 6; s++) begin
+    for (int s = 2; s <= 3; s++) begin
       offset_stage[s] <= offset_stage[s - 1];
     end
   end
@@ -91,13 +92,13 @@ module hru_scale (
       .clk    (clk),
       .sum    (tile_sums[e]),
       .factor (factor),
-      .offset (offset_stage[6]),
+      .offset (offset_stage[3]),
       .result (result_data[16 * e +: 16])
     );
   end
 
-  assign result_valid = valid[8];
-  assign result_last = last[8];
+  assign result_valid = valid[4];
+  assign result_last = last[4];
   assign busy = |valid;
 
 endmodule
