@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 commit=b4a15e0
-target=tests/scale/hru_scale_element_reference.sv
+target=${1:-tests/scale/hru_scale_element_reference.sv}
 
 source=$(git show "$commit:rtl/top/hru_scale_element.sv")
 grep -q '^module hru_scale_element ($' <<< "$source" || { echo "no module hru_scale_element in $commit" >&2; exit 1; }
