@@ -12,7 +12,7 @@ estimate-settings: $(SYNTH_LIBS)
 	@echo '$(call SYNTH_ENV,estimate) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)'
 MAKE
 )
-synth_libs=$(eval "$settings"' bash -c "echo \$SYNTH_LIBS"')
+eval "export $settings"
 
 git show b4a15e0:rtl/top/hru_scale.sv > "$released/hru_scale.sv"
 git show b4a15e0:rtl/top/hru_scale_element.sv > "$released/hru_scale_element.sv"
@@ -39,12 +39,11 @@ for design in "${designs[@]}"; do
   out=$work/$name
   mkdir -p "$out/reports"
 
-  eval "$settings"' DESIGN_TOP=$top BUILD_DIR=$out REPORT_DIR=$out/reports CLK_PERIOD=1040' \
-    'RTL_FILES="$sources" BLACKBOX_MODULES="" yosys -q -l $out/synth.log -c flow/common/synth.tcl'
+  DESIGN_TOP=$top BUILD_DIR=$out REPORT_DIR=$out/reports CLK_PERIOD=1040 RTL_FILES="$sources" BLACKBOX_MODULES="" \
+    yosys -q -l "$out/synth.log" -c flow/common/synth.tcl
   mv "$out/1_synth.v.new" "$out/1_synth.v"
 
-  SYNTH_LIBS="$synth_libs" NETLIST=$out/1_synth.v DESIGN_TOP=$top \
-    sta -no_init -exit scripts/estimate/scale_element_sta.tcl > "$out/sta.log" 2>&1
+  NETLIST=$out/1_synth.v DESIGN_TOP=$top sta -no_init -exit scripts/estimate/scale_element_sta.tcl > "$out/sta.log" 2>&1
 
   stat=$out/reports/synth_stat.txt
   cells=$(awk '$NF == "cells" && $1 ~ /^[0-9]+$/ { print $1; exit }' "$stat")
