@@ -442,6 +442,75 @@ Top
 * ``hru_hold`` registers the almost-full flag as the global hold.
 * ``hru_ring_node`` and ``hru_regs`` hold the register ring and the registers.
 
+Scaling pipeline
+~~~~~~~~~~~~~~~~
+
+Each of the eight scaling elements is four register stages deep, from a tile
+of sums to its BF16 results. The magnitude is normalized before the multiply,
+and because every M has its top bit set, the product's leading one is then at
+bit 37 or 36.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic ahead of the register
+     - registers an element
+   * - 1
+     - |T|, its leading-zero count, the shift of |T| to bit 21, and a copy of
+       M
+     - 44
+   * - 2
+     - the 16 partial products reduced by 3:2 counters to two rows; bits 37
+       to 28 kept in carry-save form, the carry into bit 28 as the generate
+       and propagate of 4-bit groups, and the sticky bit from the trailing
+       zeros of both operands
+     - 38
+   * - 3
+     - the add of bits 37 to 28, the one-bit normalization, the guard bit
+       and the round decision
+     - 15
+   * - 4
+     - the rounding add, the exponent from the offset and the shift,
+       saturation and packing
+     - 16
+
+``hru_scale`` delays the valid and last flags four cycles and the exponent
+offset three, so that the offset reaches the element's last stage with its
+tile. Its ``busy`` output is high while any stage holds a tile. The element's
+data registers have no reset, since they carry no control.
+
+A sum of -2^22 would give a magnitude of 0 in 22 bits. It cannot occur,
+because |T| ≤ 4 · 913,920 < 2^22.
+
+Change from release 1.0.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0.1 registered every partial product of the multiply, in eight
+stages and about 515 registers an element, which made up 4,116 of the top's
+7,317 flip-flops. Release 1.1 replaces that pipeline with the one above and
+changes nothing else in the top. Synthesized alone at SS and 1,040 ps without
+wires, ``hru_scale`` falls from 4,246 to 931 flip-flops and from 3,773 to
+2,425 um² of cells, with +316.5 ps of register-to-register slack.
+
+Results reach the egress four read-side cycles earlier. Nothing else depends
+on the depth:
+
+* The pipeline runs on the read-side clock, so a global hold stops it with
+  its tiles in place, as before. The egress still receives at most two tiles
+  after it reaches five entries, and at most seven entries are used.
+* The pipeline advances on every read-side cycle, not only on beats, so it
+  drains within four cycles of a vector's last tile. The flush beats after a
+  vector concern only the lanes' butterfly.
+* Bit 3 of STATUS (a vector is in the unit) includes the pipeline's
+  ``busy``, so it stays set until the last tile has left the pipeline and
+  the egress.
+* A core reset clears the valid and last flags, so tiles in flight are
+  dropped as before. The data registers keep stale values that no valid flag
+  accompanies.
+* A vector of any size still takes n/8 + C/2 - 1 cycles on the write side,
+  so the throughput is unchanged.
+
 Global hold
 ~~~~~~~~~~~
 

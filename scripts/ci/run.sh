@@ -26,6 +26,8 @@ signoff_step() {
 
 function_checks() {
   step model python3 tests/model_check.py
+  step scale_equiv tests/checks/scale_equiv.sh
+  step scale_equiv_bad_input tests/checks/scale_equiv_bad_input.sh
   step lane_function signoff_step signoff/hru_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
   step top_function signoff_step signoff/hru.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 }
@@ -53,4 +55,4 @@ cat "$log_dir/function.out" "$log_dir/flow.out"
 passed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^PASS ')
 failed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^FAIL ')
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
