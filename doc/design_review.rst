@@ -5,7 +5,11 @@ The plan was reviewed twice before the RTL was written, by reading the
 requirements and the plan and working concrete cases through them. Each row
 gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Rows O, L and B come from the first review,
-rows R from the second. A run marked not yet run is still open.
+rows R from the second. Rows S come from a review of the scaling pipeline's
+change for release 1.1, which read only the specification with the change's
+plan and worked every m, the largest and smallest vectors, back-to-back
+vectors, output stalls and a core reset mid-vector through it. A run marked
+not yet run is still open.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +110,48 @@ rows R from the second. A run marked not yet run is still open.
      - serious
      - On an early ``in_last`` the ingress sends zero beats up to the header's length and marks the vector discarded. The lanes free its set without reading it.
      - bench run ``errors``
+   * - S1
+     - T = 0: the plan said the product's leading one is at bit 37 or 36 and listed no zero flag, so as written a zero tile would pack 1.0 · 2^(offset - 22) instead of +0.
+     - serious (in the plan; the element carries the flag)
+     - The plan lists the zero flag of stages 2 and 3 and the rule that a zero T gives +0.
+     - tests/checks/scale_equiv.sh (every sum, T = 0 among them, with each M and 512 offsets, against the released element)
+   * - S2
+     - The rounding rules behind the carry-save product were unstated: the sticky bit from trailing zeros of the shifted magnitude (from |T| it would round T = 257 up), bit 28 joining the sticky bit when bit 37 is set, saturation after the carry, and an exponent from -14 to 263.
+     - minor
+     - The plan states the four rules and a signed 10-bit exponent.
+     - tests/checks/scale_equiv.sh, whose harness also checks each released result against its own rounding rule
+   * - S3
+     - The plan's register counts did not add up to the synthesized 931 flip-flops.
+     - minor
+     - The plan lists every field and width a stage, and the bits that synthesis removes as constants (112 an element in place, 35 in the flags and offset).
+     - scripts/estimate/scale_element.sh (931 flip-flops in hru_scale alone)
+   * - S4
+     - Where M and the offset come from, and that they travel with their own tile across a change of vector, was unstated.
+     - minor
+     - The plan says that both come from the descriptor that the cross-lane butterfly passes with each tile, in the tile's cycle, and that up to four vectors can be in the pipeline.
+     - tests/checks/scale_equiv.sh (factor and offset change every cycle); bench runs ``mixed`` and ``sizes``
+   * - S5
+     - The egress bound of seven entries relies on the FIFO's write side being on the read-side clock.
+     - none
+     - The plan states it.
+     - bench run ``stalls``, and the egress's occupancy assertion in every run
+   * - S6
+     - Whether bit 3 of STATUS stays set without a gap while a vector is in the unit depends on terms that the specification does not list.
+     - minor, unchanged by the plan
+     - None in the plan. The terms are the ingress, the descriptor queue, the cross-lane butterfly, the scaling pipeline and the egress.
+     - not covered: the bench reads STATUS once during a vector
+   * - S7
+     - The flush count C/2 - 1 gives -1/2 for C = 1.
+     - minor, in the specification since the first release
+     - The specification gives max(0, C/2 - 1), which the ingress's table already implements (no flush beat for C = 1 or 2).
+     - bench run ``sizes`` (m = 1 at p = 8)
+   * - S8
+     - A core reset while the hold is high clears the read-side flags only if the read-side clock runs during the reset.
+     - none
+     - The plan states that the hold resets to 0, so the read-side clock runs for at least six of the reset's eight minimum cycles.
+     - bench run ``reset_core``; whether the hold is high at that moment is not controlled
+   * - S9
+     - The change is not only functional: the top loses about 3,300 flip-flops, so its floorplan, clock tree, scan chains and layouts change, and the slack of the synthesis alone leaves out the top's wires.
+     - minor
+     - The plan says that release 1.1 rebuilds the top from synthesis and judges its timing with wires.
+     - not yet run: the top's rebuild for release 1.1

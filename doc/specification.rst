@@ -291,13 +291,13 @@ streaming radix-2 butterfly of up to 128 points (``lane_butterfly``). Stage 0
 combines the two values of a cycle. Stage t ≥ 1 holds 2^(t-1) pairs in a delay
 line of flip-flops and combines values 2^t positions apart. The butterfly
 output is in natural order, so position ρ·C + c holds B[ρ][c], and its latency
-is C/2 - 1 beats.
+is max(0, C/2 - 1) beats.
 
 The delay lines advance only on beats. After the last beat of a vector the
-ingress sends C/2 - 1 flush beats (``dist_flush``), which carry no data and
+ingress sends max(0, C/2 - 1) flush beats (``dist_flush``), which carry no data and
 move the end of the vector out of the butterfly, and only then opens the next
 vector. A vector of n elements therefore occupies the lanes' write side for
-n/8 + C/2 - 1 cycles. The largest vector (28 × 512, C = 128) takes 1,855
+n/8 + max(0, C/2 - 1) cycles. The largest vector (28 × 512, C = 128) takes 1,855
 cycles.
 
 Buffer
@@ -446,39 +446,56 @@ Scaling pipeline
 ~~~~~~~~~~~~~~~~
 
 Each of the eight scaling elements is four register stages deep, from a tile
-of sums to its BF16 results. The magnitude is normalized before the multiply,
-and because every M has its top bit set, the product's leading one is then at
-bit 37 or 36.
+of sums to its BF16 results. M and the exponent offset are formed from the
+descriptor that comes with the tile from the cross-lane butterfly, in the
+tile's own cycle. The magnitude is shifted so that its leading one is at bit
+21 before the multiply, and because every M has its top bit set, the
+product's leading one is then at bit 37 or 36.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - logic ahead of the register
-     - registers an element
+     - register fields (bits)
    * - 1
-     - |T|, its leading-zero count, the shift of |T| to bit 21, and a copy of
-       M
-     - 44
+     - |T|, its leading-zero count and the shift of |T| to bit 21
+     - sign (1), shifted magnitude (22), shift (5), M (16)
    * - 2
-     - the 16 partial products reduced by 3:2 counters to two rows; bits 37
-       to 28 kept in carry-save form, the carry into bit 28 as the generate
-       and propagate of 4-bit groups, and the sticky bit from the trailing
-       zeros of both operands
-     - 38
+     - the 16 partial products reduced by 3:2 counters to two rows, the
+       zero flag (bit 21 of the shifted magnitude clear), the carry into
+       bit 28, and the sticky bit
+     - sign (1), zero (1), bits 37 to 28 of both rows (20), generate and
+       propagate of seven 4-bit groups below bit 28 (14), sticky (1), shift
+       (5)
    * - 3
-     - the add of bits 37 to 28, the one-bit normalization, the guard bit
-       and the round decision
-     - 15
+     - the add of bits 37 to 28 with the carry, the one-bit normalization,
+       the guard bit and the round decision
+     - sign (1), zero (1), fraction (7), round (1), shift (5)
    * - 4
-     - the rounding add, the exponent from the offset and the shift,
-       saturation and packing
-     - 16
+     - the rounding add, the exponent, saturation and packing
+     - result (16)
 
+Synthesis removes the fields' constant bits: an element alone has 113
+flip-flops, and 112 in ``hru_scale``, where M's top bit is a constant.
 ``hru_scale`` delays the valid and last flags four cycles and the exponent
 offset three, so that the offset reaches the element's last stage with its
-tile. Its ``busy`` output is high while any stage holds a tile. The element's
-data registers have no reset, since they carry no control.
+tile. With the elements that makes 931 flip-flops. Its ``busy`` output is high
+while any stage holds a tile. The element's data registers have no reset,
+since they carry no control.
+
+The rounding follows the section on scaling and rounding with these rules:
+
+* The sticky bit covers every product bit below bit 28. Because the product
+  is exact, those bits are all zero exactly when the trailing zeros of the
+  shifted magnitude and of M add up to 28 or more. The count must be taken
+  on the shifted magnitude, not on |T|.
+* When bit 37 is set, bit 28 is the first bit below the guard bit and joins
+  the sticky bit.
+* A zero T gives +0 from its zero flag, whatever the other fields hold.
+* The exponent is the offset less the shift plus the rounding carry, held
+  signed in 10 bits, since it spans -14 to 263 over the legal headers.
+  Saturation and flush to zero are judged after the carry.
 
 A sum of -2^22 would give a magnitude of 0 in 22 bits. It cannot occur,
 because |T| ≤ 4 · 913,920 < 2^22.
@@ -489,27 +506,39 @@ Change from release 1.0.1
 Release 1.0.1 registered every partial product of the multiply, in eight
 stages and about 515 registers an element, which made up 4,116 of the top's
 7,317 flip-flops. Release 1.1 replaces that pipeline with the one above and
-changes nothing else in the top. Synthesized alone at SS and 1,040 ps without
-wires, ``hru_scale`` falls from 4,246 to 931 flip-flops and from 3,773 to
-2,425 um² of cells, with +316.5 ps of register-to-register slack.
+changes nothing else in the top's RTL. Synthesized alone at SS and 1,040 ps
+without wires, ``hru_scale`` falls from 4,246 to 931 flip-flops and from
+3,773 to 2,425 um² of cells, with +316.5 ps of register-to-register slack.
 
-Results reach the egress four read-side cycles earlier. Nothing else depends
-on the depth:
+Results reach the egress four read-side cycles earlier. Nothing else in the
+function depends on the depth:
 
-* The pipeline runs on the read-side clock, so a global hold stops it with
-  its tiles in place, as before. The egress still receives at most two tiles
-  after it reaches five entries, and at most seven entries are used.
+* The pipeline and the egress FIFO's write side run on the read-side clock,
+  so a global hold stops the pipeline with its tiles in place, as before.
+  Each read-side edge moves at most one tile into the FIFO, so the FIFO
+  still receives at most two tiles after it reaches five entries, and at
+  most seven entries are used.
 * The pipeline advances on every read-side cycle, not only on beats, so it
-  drains within four cycles of a vector's last tile. The flush beats after a
-  vector concern only the lanes' butterfly.
+  drains within four read-side cycles of a vector's last tile. The flush
+  beats after a vector concern only the lanes' butterfly.
+* Tiles of up to four vectors can be in the pipeline at once. Each carries
+  its own M and offset, so a change of descriptor between vectors takes
+  effect with the first tile of the new vector.
 * Bit 3 of STATUS (a vector is in the unit) includes the pipeline's
   ``busy``, so it stays set until the last tile has left the pipeline and
   the egress.
 * A core reset clears the valid and last flags, so tiles in flight are
-  dropped as before. The data registers keep stale values that no valid flag
-  accompanies.
-* A vector of any size still takes n/8 + C/2 - 1 cycles on the write side,
-  so the throughput is unchanged.
+  dropped as before. The global hold resets to 0, so the read-side clock
+  runs for at least six of the reset's eight cycles and the flags clear.
+  The data registers keep stale values that no valid flag accompanies.
+* A vector still takes n/8 + max(0, C/2 - 1) cycles on the write side, so
+  the throughput is unchanged.
+
+The physical design does depend on the depth. By the synthesis alone, the
+top loses 3,315 of its 7,317 flip-flops, so its floorplan, clock tree, scan chains
+and both steppings' layouts are rebuilt from synthesis for release 1.1, and
+its timing, with the longer logic of stages 1 and 2 across the top's wires,
+is judged there.
 
 Global hold
 ~~~~~~~~~~~
