@@ -134,7 +134,7 @@ not yet run is still open.
      - The egress bound of seven entries relies on the FIFO's write side being on the read-side clock.
      - none
      - The plan states it.
-     - bench run ``stalls``, and the egress's occupancy assertion in every run
+     - bench run ``stalls`` (no tile lost or repeated); the egress's own assertion bounds the occupancy at eight, not seven
    * - S6
      - Whether bit 3 of STATUS stays set without a gap while a vector is in the unit depends on terms that the specification does not list.
      - minor, unchanged by the plan
