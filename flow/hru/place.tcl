@@ -9,6 +9,12 @@ set_flow_dont_use
 # placement, and that net is removed then, so it gets no buffer tree.
 set_dont_touch [get_nets scan_tie_low]
 
+# The global hold's net is kept from the placer's repair until each lane's
+# hold pin has the buffer of its own put in below. With the four-stage
+# scaling pipeline the placer's repair split that net, and lane 3's pin
+# was left with no buffer beside it.
+set_dont_touch [get_nets hold]
+
 # global placement
 # Port buffers go in first so that the placer sees the cells that will drive
 # and load the pins.
@@ -32,6 +38,7 @@ source scripts/flow/scan_stitch.tcl
 # the buffers stopped repair_design from buffering their input nets
 # (RSZ-3006) and were left out of the supply connections (ODB-0383). The
 # clock pins are left to the tree.
+unset_dont_touch [get_nets hold]
 set block [ord::get_db_block]
 set lane_insts [find_instances {u_lane[0-3]}]
 if {[llength $lane_insts] != 4} {
