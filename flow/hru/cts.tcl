@@ -326,8 +326,14 @@ if {$root_buffer eq "NULL"} {
   error "the tree has no root buffer clkbuf_0_clk"
 }
 set root_net [[$root_buffer findITerm A] getNet]
+# repair_clock_nets can put repeaters on the long wire from the clock port
+# to the root buffer (the four-stage scaling pipeline's placement), which
+# leaves the gate on the port's net, ahead of them. The gate is moved to the
+# root buffer's input net, so that both branches start at one point.
 if {[[$gate_clock getNet] getName] ne [$root_net getName]} {
-  error "the read-side clock gate is not on the tree's root net [$root_net getName]"
+  puts "read-side clock gate moved from [[$gate_clock getNet] getName] to the root net [$root_net getName]"
+  $gate_clock disconnect
+  $gate_clock connect $root_net
 }
 # Every lane is fed from the root net through its repeaters, all four at
 # once, so that the root net carries its final load while it is measured.
