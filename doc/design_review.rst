@@ -104,7 +104,7 @@ not yet run is still open.
      - The top's IR-drop analysis could leave out the lanes' current, 4 × 32 mW of SRAM and their logic.
      - serious
      - The top's analysis takes each lane at the power of its own sign-off run, which includes its eight SRAMs at 4 mW each. This is the sign-off command's default for a hardened block, so the locked limits need no entry.
-     - sign-off's IR check of the top, runs T11, T13, T14 and the release run T15 (T15: VDD 0.92%, VSS 0.95% with each lane at 66.1 mW)
+     - sign-off's IR check of the top, runs T11, T13, T14 and the release runs T15 and T16 (T16: VDD 0.92%, VSS 0.95% with each lane at 66.1 mW)
    * - R4
      - A header of 1,792 beats with ``in_last`` on beat 100 left the lanes waiting for 1,692 beats, which they took from the next vector.
      - serious

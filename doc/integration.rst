@@ -206,7 +206,7 @@ odd number of flops inverts the pattern.
 Each lane chain holds 1,113 flops, each of the top's core chains 1,802 and
 the ring chain 103, so a full load of the core chains takes 1,802 shift
 cycles (18.0 us at 10 ns). The lengths are those of the final netlists of the
-release run (runs L8 and T15), as the stitching stage writes them to
+run of release 1.0.1 (runs L9 and T16), as the stitching stage writes them to
 build/LEVEL/reports/scan_chains.txt, and the scan shift check runs a pattern
 through every chain of the final netlists at both steppings.
 
@@ -220,11 +220,11 @@ every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
 
 The static IR drop, with each SRAM at 4 mW and each lane at the power of
 its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.95% on
-VSS at the top (run T15) and 0.52% and 0.47% inside a lane (run L8), within
+VSS at the top (run T16) and 0.52% and 0.47% inside a lane (run L9), within
 the shares of 2% and 1%. Their sum, 1.44% and 1.42%, bounds each rail's
 drop from the block's straps to any cell. The whole block takes 310.9 mW on
-the workload at TT and 1,040 ps, 317.0 mW at 1,000 ps (runs T15 and
-T15-ECO).
+the workload at TT and 1,040 ps, 317.0 mW at 1,000 ps (runs T16 and
+T16-ECO).
 
 Caveats
 -------
@@ -238,14 +238,15 @@ Caveats
 What was run and what was not
 -----------------------------
 
-The figures here come from the release run, ``make signoff`` from a clean
-checkout of commit 07c63c2 (runs L8, L8-ECO, T15 and T15-ECO in the run
-records). Both levels give SIGNOFF PASS at 1,040 ps; at 1,000 ps the top gives SIGNOFF
-OPEN on one 'tool:' item only (the levels check, which waits for the lane's
-1,000 ps run, itself open on two 'tool:' items: its ECO changed no cell, and
-the frozen-layout check stops on a layout equal to its start). Flat timing
-across both levels passes in both modes at both steppings, and scan shift
-passes through all 21 chains at both steppings.
+The figures here come from the run of release 1.0.1, ``make signoff`` from
+a clean checkout of commit b4a15e0 (runs L9, L9-ECO, T16 and T16-ECO in the
+run records), whose layouts and figures are those of release 1.0 (commit
+07c63c2). Both levels give SIGNOFF PASS at 1,040 ps and at 1,000 ps. The
+lane's ECO changed no cell, and its frozen-layout check compares the ECO's
+database with the first stepping's DEF. Flat timing across both levels
+passes in both modes at both steppings, and scan shift passes through all
+21 chains at both steppings. The hand-off views of both steppings were
+built by make in the same clone after the run.
 
 Not run: timing with an SRAM model other than the kit's typical one; DRC on
 the windows that the deck leaves out by default (it ran on 151 of the top's

@@ -53,6 +53,7 @@ hru_lane_1000,bench_vector_cycles,1859
 hru_lane_1000,cell_area_um2,4116.77
 hru_lane_1000,core_area_um2,13250.3
 hru_lane_1000,die_area_um2,13604.9
+hru_lane_1000,eco_touched_pct,0
 hru_lane_1000,excepted_endpoints,4452
 hru_lane_1000,exceptions,3
 hru_lane_1000,hold_slack_ns,0.01022

@@ -10,25 +10,38 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes, release run T15](runs/hru_final.png)
+![routed top with its four lanes, release 1.0.1, run T16 (the same layout as T15)](runs/hru_final.png)
 
-Release 1.0 is the build of commit 07c63c2 by `make signoff` from a clean
-checkout with an empty build folder (runs L8 and T15, 283 minutes on 15
-cores); the commits after it add only its records and documents. At the
-first stepping, 1,040 ps, both levels give SIGNOFF PASS in that run: the
-lane at its locked outline (L8) and the top (T15). At the second stepping,
-1,000 ps, neither is signed off: each passes every timing and layout check,
-and each is SIGNOFF OPEN on 'tool:' rows only. The lane meets 1,000 ps with
-no change (L8-ECO), so the ECO's frozen-layout check and its 4% goal cannot
-compare a layout that did not change; the top's levels check takes the lane
-only with the lane's own run at PASS (T15-ECO). The own checks pass on the
-release's databases at both steppings. The release run repeated the kept
-runs L7 and T14 exactly at the same thread count (the same stage logs where
-compared, the same netlists and lane views, the same sign-off figures), so
-the records of those runs describe how the design got here. `make signoff`
-ends with exit status 1, as its script counts the two OPEN verdicts as not
-passed. The hand-off views of both levels at both steppings were
-built by make in the same clone after the run (integration notes, Views).
+Release 1.0.1 is the build of commit b4a15e0 by `make signoff` from a clean
+checkout with an empty build folder (runs L9 and T16, 252 minutes on 15
+cores). It signs off both steppings: `hru_lane`, `hru_lane_1000`, `hru` and
+`hru_1000` each give SIGNOFF PASS in that run, every own check passes, and
+`make signoff` ends with exit status 0. Release 1.0 (commit 07c63c2, runs
+L8 and T15) is the first stepping's release. It gave the same layouts and
+figures but left the second stepping OPEN, because the lane meets 1,000 ps
+with no change and the ECO's frozen-layout check would not compare the
+lane's database with itself. Release 1.0.1 starts that check from the first
+stepping's DEF, which the check reads as a separate layout. The release
+runs repeated the kept runs L7 and T14 exactly at the same thread count
+(the same netlists, views and layouts, the same stage logs where compared
+but one line of the top's placement log in release 1.0.1, the same sign-off
+figures), so the records of those runs describe how the design got here.
+The hand-off views of both levels at both steppings are built by
+`make handoff handoff-eco` (integration notes, Views).
+
+Commits after release 1.0.1 carry the first step of release 1.1, which is
+not built yet. The top's scaling pipeline is four stages deep instead of
+eight, with the same function to the bit (specification, Scaling pipeline).
+Its equivalence with release 1.0.1's element is checked by simulating
+every sum with each factor and all offsets on 4,096 sums, and the testbench
+passes. In a synthesis of the top alone it
+falls from 43,323 cells and 7,317 flip-flops to 34,872 and 4,002. Built
+to global route on 4 threads (run T17-P), it has 39,649 cells and
+5,250 um2 against 47,804 cells and 6,906 um2 for release 1.0.1's top at the
+same stage, no overflow, and +0.6 ps of setup slack at 1,040 ps after
+repair. The layout figures in this README are release 1.0.1's. `make
+signoff` on a later commit builds the new top, which has not been routed in
+detail or signed off.
 
 The top is built against the lanes' views with their wires. Its tree starts
 behind three delay buffers, so that the lanes, fed from the tree's root, are
@@ -39,48 +52,52 @@ hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at 1,040 ps passes
 every check (setup +20.9 ps, hold +11.2 ps in operation and +9.6 ps in
 shift, port skew 44.0 ps at FF against 52 ps, no pin over the slew limit).
 At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every check passes
-(setup +7.7 ps) but levels, which takes a hardened block only with its own
-run at PASS, while the lane's 1,000 ps run stays OPEN on its two tool items.
+(setup +7.7 ps), levels among them, since the lane's own 1,000 ps run passes
+(setup +35.8 ps with no swap).
 Flat timing across both levels passes in both modes at both steppings
-(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps). What is open is listed
-in signoff/pending and runs/runs.rst (release 1.0).
+(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps). Nothing is pending
+(signoff/pending is empty); runs/runs.rst records both releases.
 
 ## Targets and results
 
 Figures are at SS with 5% derates and 30 ps of setup uncertainty, from
-`signoff run --record` in the release run (commit 07c63c2, runs/signoff.csv)
+`signoff run --record` in release 1.0.1's run (commit b4a15e0, runs/signoff.csv)
 on the routed databases (with parasitics that it extracts itself) unless the
 row says otherwise. Paths through the SRAMs rest on their typical-only model
 and are estimates. Each run is recorded in runs/runs.rst with the commit it
-was built from. L8, L8-ECO, T15 and T15-ECO are the release run's levels
-and steppings; their figures equal those of L7, L7-ECO, T14 and T14-ECO.
+was built from. L9, L9-ECO, T16 and T16-ECO are release 1.0.1's levels
+and steppings; their figures equal those of release 1.0 (L8, T15) and of
+L7 and T14.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L8 and T15 sign-off |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L8, T15 |
-| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L8-ECO, T15-ECO |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L8, T15 |
-| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L8, T15 |
-| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L8, T15 |
-| channels between lanes | at most 12 um | 1.728 um, no rows | T15 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L8, T15 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L8, T15 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L8, T15 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L8, T15 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L8, T15 |
-| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T15, T15-ECO |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci`, L8 and T15 sign-off |
-| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci`, L8 and T15 sign-off |
-| ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, ECO script's count; sign-off's goal cannot read it, see the pending list); top 5 of 47,886 (0.01%, sign-off goal) after the first stepping's routed ECO (58 buffers, 16 delay cells) and 82 closing swaps (0.17%) | L8-ECO, T15-ECO |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on two tool items; top SIGNOFF PASS at 1,040 ps, OPEN at 1,000 ps on the levels check's tool item only | L8, L8-ECO, T15, T15-ECO |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L9 and T16 sign-off |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L9, T16 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L9-ECO, T16-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L9, T16 |
+| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L9, T16 |
+| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L9, T16 |
+| channels between lanes | at most 12 um | 1.728 um, no rows | T16 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L9, T16 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L9, T16 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L9, T16 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L9, T16 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L9, T16 |
+| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T16, T16-ECO |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci`, L9 and T16 sign-off |
+| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci`, L9 and T16 sign-off |
+| ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, sign-off goal, frozen check from the first stepping's DEF); top 5 of 47,886 (0.01%, sign-off goal) after the first stepping's routed ECO (58 buffers, 16 delay cells) and 82 closing swaps (0.17%) | L9-ECO, T16-ECO |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the lane and the top at 1,040 ps and at 1,000 ps (release 1.0.1; release 1.0 was OPEN at 1,000 ps on tool items) | L9, L9-ECO, T16, T16-ECO |
 
 The top is 2.7 times the planned cell count of its own logic. In a synthesis
 of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
 with normalization and rounding, came to about 19,800 cells before their
 extra pipeline stage, and the eight-tile egress FIFO to about 5,300. The
 design was neither padded nor cut to meet the estimate, and the north band is
-31.9 um deep instead of about 12 um as a result.
+31.9 um deep instead of about 12 um as a result. Release 1.1 reworks the
+scaling pipeline for this reason, with the function unchanged; on T17-P's
+placement the band is 21.1 um deep and the outline 283.824 x 242.460 um
+(1.17:1).
 
 ## RTL freeze
 
@@ -90,17 +107,27 @@ message. The two changes of the last round before the freeze were the
 scaling element's extra stage (placed timing of the top, run T4) and the
 reset of the lane's `sum_last` pipeline (the four-state check).
 
+After release 1.0.1 the top's scaling pipeline was rebuilt for release 1.1
+(commit 56c6c5e). The reason is the top's synthesis report at commit
+2a9a722: 4,116 of its 7,317 flip-flops were the scaling elements' partial
+products. The testbench, its cases and the reference model did not change.
+
 ## Verification
 
 The self-checking testbench tb/hru_tb.sv runs twelve cases on the RTL of both
 levels against the bit-exact model in model/, in 8.5 s of simulation. The
-lane is tested where it stands, as `dut.u_lane0` to `u_lane3`.
+lane is tested where it stands, as `dut.u_lane0` to `u_lane3`. On the RTL
+after release 1.0.1, with the four-stage scaling pipeline, `signoff run
+--only lock,design,bench,coverage,mutants` on the top gives the same
+throughput (1,859 cycles), coverage (99.8% of lines, 99.5% of branches) and
+mutant score (28 of 30, 19 of 20 in control, the same three survivors at the
+top), and `make ci` passes (14 steps).
 
 | item | result | run |
 |---|---|---|
 | throughput, back-to-back 14,336-element vectors | 1,859 cycles a vector (limit 1,912) | bench workload |
-| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage`, and the L8 and T15 sign-off runs |
-| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants`, and the L8 and T15 sign-off runs |
+| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage`, and the L9 and T16 sign-off runs |
+| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants`, and the L9 and T16 sign-off runs |
 | gate-level bench, synthesized and final lane netlist | 24 of 24 | lane sign-off run, L4 |
 
 Surviving mutants, each with the reason no test reaches it:
@@ -122,16 +149,17 @@ Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 `signoff` does not measure these, so the project has short scripts of its
 own, each with a test under tests/checks that shows it failing on a bad
 input. The tests run in CI, except flat timing's, which needs both levels'
-final netlists and runs in `make signoff`. Every figure below comes from the
-release run, `make signoff` from a clean checkout of commit 07c63c2.
+final netlists and runs in `make signoff`. Every figure below but the
+scaling check's comes from the run of release 1.0.1, `make signoff` from a clean checkout of commit b4a15e0.
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L8, simulation 102 s) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T15 and T15-ECO, simulation 1,440 s and 1,553 s) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L8) | passes (T15) |
-| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L8, L8-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T15, T15-ECO) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L8) | passes, 50.6% (T15) |
-| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T15 with L8 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T15-ECO with L8-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps. Its bad-input test passes, and it fails when it finds no global hold path |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L9, simulation 128 s) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T16 and T16-ECO, simulation 1,128 s and 1,122 s) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L9) | passes (T16) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L9, L9-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T16, T16-ECO) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L9) | passes, 50.6% (T16) |
+| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T16 with L9 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T16-ECO with L9-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps. Its bad-input test passes, and it fails when it finds no global hold path |
+| the scaling element against release 1.0.1's, bit for bit: every 23-bit sum with each of the 8 factors, and 4,096 sums with all 512 offsets (Verilator) | tests/checks/scale_equiv.sh | - | passes on the RTL after release 1.0.1: 83,886,080 cases, 0 mismatches, in `make ci`; its bad-input test (rounding half up) fails it with 1,655 mismatches |
 
 ## Documents
 
@@ -168,16 +196,17 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
+| `make ci` | the test command: model check, the scaling element's equivalence check and its bad-input test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
 | `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing stages at 1,040 ps (build/hru/close): the routed ECO, then Vt swaps; the closed database is signed off |
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
-| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 283 minutes on 15 cores at `THREADS=8`, outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1), outside CI |
 
-Runs pin their thread count with `THREADS` (default 4; the release run uses
-8, as did L7 and T14, which it repeated exactly). A stage is rebuilt
+Runs pin their thread count with `THREADS` (default 4; the release runs use
+8, as did L7 and T14, which they repeated). A stage is rebuilt
 when the content of a file it reads changes: each source has a checksum
 under build/stamps that is rewritten only then. Synthesis likewise replaces
-its netlist only when the content changed.
+its netlist only when the content changed, and gives its stamps the
+netlist's date, so that `make -q` and `make -n` agree with what make does.
