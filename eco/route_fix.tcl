@@ -75,12 +75,15 @@ proc hold_endpoints {} {
 
 if {$step eq "hold_list"} {
   read_constraints shift
-  # OpenSTA passes no clock edge through a clock gate whose test enable is
-  # held at 1, as it is in shift mode, so every register behind the
-  # read-side gate went untimed in the flow's shift sessions, while sign-off
-  # timed them: its one shift-mode hold miss at FF in run T13 (-4.8 ps) was
-  # launched there. With the test enable set to 0 the clock passes through
-  # the gate with the gate's own delay, which is its timing in shift.
+  # This session times shift mode as sign-off does, with scan_en held at 1,
+  # and OpenSTA passes no clock edge through a clock gate whose test enable
+  # is held at 1, so the registers behind the read-side gate would have no
+  # clock here, while sign-off times them: its one shift-mode hold miss at
+  # FF in run T13 (-4.8 ps) was launched there. With the test enable set to
+  # 0 the clock passes through the gate with the gate's own delay, which is
+  # its timing in shift. (The flow's shift stage leaves scan_en free, which
+  # times them too: on T16's clock-tree database a register behind the gate
+  # has a clock arrival of 477.4 ps there, and none with scan_en held.)
   set opened 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
@@ -383,15 +386,7 @@ global_connect
 check_placement -verbose
 save_stage $eco_dir/$eco_name.odb
 write_def [build_path $eco_dir/$eco_name.def]
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical [build_path $eco_dir/$eco_name.v]
+write_netlist [build_path $eco_dir/$eco_name.v]
 
 # timing with the new extraction, read back into each corner
 define_process_corner -ext_model_index 0 X

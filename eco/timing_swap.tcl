@@ -196,12 +196,4 @@ save_stage $eco_dir/$eco_name.odb
 write_def [build_path $eco_dir/$eco_name.def]
 # The swaps leave the wires as they were, so the extraction stands.
 file copy -force $source_spef [build_path $eco_dir/$eco_name.spef]
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical [build_path $eco_dir/$eco_name.v]
+write_netlist [build_path $eco_dir/$eco_name.v]

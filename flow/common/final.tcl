@@ -10,16 +10,7 @@ check_placement -verbose
 save_stage 6_final.odb
 
 write_def [build_path 6_final.def]
-# the netlist leaves out taps, fill and decap, which have no function
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical [build_path 6_final.v]
+write_netlist [build_path 6_final.v]
 
 # timing with extracted wires
 # The extraction is read back into each corner. Extracted into the session

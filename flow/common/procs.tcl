@@ -64,6 +64,20 @@ proc read_constraints {mode} {
   sta::set_gated_clk_checks_enabled 1
 }
 
+# netlist of a stage, as the final stage and both ECO stages write it
+# Taps, fill and decap have no function and are left out.
+proc write_netlist {file} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $file
+}
+
 proc set_wire_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock estimate is M1-like; trees are built on M5
