@@ -138,8 +138,8 @@ not yet run is still open.
    * - S6
      - Whether bit 3 of STATUS stays set without a gap while a vector is in the unit depends on terms that the specification does not list.
      - minor, unchanged by the plan
-     - None in the plan. The terms are the ingress, the descriptor queue, the cross-lane butterfly, the scaling pipeline and the egress.
-     - not covered: the bench reads STATUS once during a vector
+     - The interface (Registers) now lists the terms (the ingress, the descriptor queue, the cross-lane butterfly, the scaling pipeline and the egress) and says when the bit rises and falls. A vector whose first beat is taken while a mask write to its slot is being made opens a cycle late, and a read in that cycle returns 0; the interface says so.
+     - tests/checks/status_busy.sh: bit 3 every core cycle from two cycles after a vector's first beat until its last tile, and clear once the unit is empty, on 63 vectors (the smallest and largest, 13 back to back, 48 with output stalls, input gaps or both), with STATUS also read through the ring; 0 gaps. Its bad-input test (bit 3 forced clear for one cycle) fails it. The mask-write case is not in the test.
    * - S7
      - The flush count C/2 - 1 gives -1/2 for C = 1.
      - minor, in the specification since the first release

@@ -218,6 +218,15 @@ beat leaves the skid buffer) until its last mask word has been used. A write to 
 leaves MASK_ADDR as it was and answers error. A read or write of any other
 address answers error. Writes to read-only registers answer error.
 
+Bit 3 of STATUS is set from the cycle after the ingress opens a vector
+until the cycle after the vector's last tile has left the egress, and it
+stays set without a gap while further vectors follow. It is the OR of the
+busy flags of the ingress, the descriptor queue, the cross-lane butterfly,
+the scaling pipeline and the egress, registered once. A vector opens in the
+cycle after its first beat is taken, or later while a mask write to its
+slot is being made, so a read in that interval can return 0 although the
+first beat has been taken.
+
 Other ports
 -----------
 

@@ -28,6 +28,8 @@ function_checks() {
   step model python3 tests/model_check.py
   step scale_equiv tests/checks/scale_equiv.sh
   step scale_equiv_bad_input tests/checks/scale_equiv_bad_input.sh
+  step status_busy tests/checks/status_busy.sh build/checks/status_busy
+  step status_busy_bad_input tests/checks/status_busy_bad_input.sh build/checks/status_busy_bad_input
   step lane_function signoff_step signoff/hru_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
   step top_function signoff_step signoff/hru.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 }
@@ -55,4 +57,4 @@ cat "$log_dir/function.out" "$log_dir/flow.out"
 passed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^PASS ')
 failed=$(cat "$log_dir/function.out" "$log_dir/flow.out" | grep -c '^FAIL ')
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
