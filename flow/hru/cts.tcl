@@ -477,15 +477,17 @@ proc report_port_registers {label} {
   set earliest {}
   set latest {}
   set late 0
+  set early 0
   dict for {cell_name cell} [port_register_cells] {
     if {![string match SDFH* [get_property $cell ref_name]]} continue
     set offset [expr {[register_arrival [list $cell]] - $mean}]
     if {$earliest eq {} || $offset < $earliest} { set earliest $offset }
     if {$latest eq {} || $offset > $latest} { set latest $offset }
     if {$offset >= 5.0} { incr late }
+    if {$offset <= -20.0} { incr early }
   }
-  puts [format "%s: port registers %+.1f to %+.1f ps against the mean %.1f ps, %d of them 5 ps late or more" \
-    $label $earliest $latest $mean $late]
+  puts [format "%s: port registers %+.1f to %+.1f ps against the mean %.1f ps, %d of them 5 ps late or more, %d 20 ps early or more" \
+    $label $earliest $latest $mean $late $early]
 }
 
 set branch_count 0
@@ -567,6 +569,38 @@ foreach round {1 2} {
   }
   puts "round $round: port registers moved: [tcl::mathop::+ 0 {*}[lmap cells [dict values $late] {llength $cells}]] on [dict size $late] leaves"
 }
+
+# early port registers
+# In run T18 the port registers stood up to 61 ps before the mean here and
+# up to 56.6 ps at sign-off, outside its window of 5% of the period (83 of
+# 442). Each leaf's registers that are 20 ps early or more are moved
+# behind a buffer of their own on the leaf's net, which adds a buffer's
+# delay, and a second round adds another where they are still early.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set mean_arrival [mean_register_arrival]
+  set early [dict create]
+  dict for {cell_name cell} [port_register_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[register_arrival [list $cell]] - $mean_arrival > -20.0} continue
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend early [$net getName] $inst
+  }
+  dict for {net_name insts} $early {
+    set net [$block findNet $net_name]
+    lassign [centre $insts] x y
+    set buffer [clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] early${round}_$net_name \
+      [[lindex $insts 0] findITerm CLK] $x [expr {$y + 540}]]
+    [$buffer findITerm A] connect $net
+    set group_net [[$buffer findITerm Y] getNet]
+    foreach inst [lrange $insts 1 end] {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $group_net
+    }
+  }
+  puts "round $round: early port registers moved: [tcl::mathop::+ 0 {*}[lmap insts [dict values $early] {llength $insts}]] on [dict size $early] leaf nets"
+}
 report_port_registers "after the moves"
 
 detailed_placement
@@ -583,6 +617,14 @@ report_timing_summary [report_path cts_timing_before_repair.txt]
 # cells here.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 20
+
+# With the early port registers moved, the first hold pass stopped with
+# RSZ-0064 and the ring node's outputs at -99.3 ps (ring clock, 300 ps of
+# uncertainty); a second pass mended them with 65 more delay cells.
+estimate_parasitics -placement
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 20
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
