@@ -154,4 +154,4 @@ not yet run is still open.
      - The change is not only functional: the top loses about 3,300 flip-flops, so its floorplan, clock tree, scan chains and layouts change, and the slack of the synthesis alone leaves out the top's wires.
      - minor
      - The plan says that release 1.1 rebuilds the top from synthesis and judges its timing with wires.
-     - not yet run: the top's rebuild for release 1.1
+     - release 1.1's first run, T18: the top rebuilt from synthesis, routed and signed off at both steppings with wires; every check passed but port skew (56.6 ps against 52 and 50 ps), which the tree stage now addresses (run T19-P)

@@ -613,9 +613,9 @@ rest.
      - central strip 27.9 um, north block 44.4 um
      - at most 13,700 um2
    * - ``hru``
-     - 1.13 (run T9: 6,284 um2 to 6,700 um2 at the tree, before delay and hold cells)
-     - 283.824 x 253.260 um (1.12:1), 71,881 um2
-     - band 31.9 um, west column 28.9 um with a 10 um strip, channels 1.728 um
+     - 1.13 (run T9: 6,284 um2 to 6,700 um2 at the tree, before delay and hold cells; run T18: 4,669 um2 to 5,259 um2 final, 1.126)
+     - 283.824 x 242.460 um (1.17:1), 68,816 um2 (release 1.0.1: 283.824 x 253.260 um, 1.12:1, 71,881 um2)
+     - band 21.1 um (release 1.0.1: 31.9 um), west column 28.9 um with a 10 um strip, channels 1.728 um
      - at most 72,600 um2
 
 .. list-table:: Clocks

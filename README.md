@@ -10,7 +10,7 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes, release 1.0.1, run T16 (the same layout as T15)](runs/hru_final.png)
+![routed top with its four lanes, run T18 (release 1.1, first run, not signed off)](runs/hru_final.png)
 
 Release 1.0.1 is the build of commit b4a15e0 by `make signoff` from a clean
 checkout with an empty build folder (runs L9 and T16, 252 minutes on 15
@@ -29,34 +29,39 @@ figures), so the records of those runs describe how the design got here.
 The hand-off views of both levels at both steppings are built by
 `make handoff handoff-eco` (integration notes, Views).
 
-Commits after release 1.0.1 carry the first step of release 1.1, which is
-not built yet. The top's scaling pipeline is four stages deep instead of
-eight, with the same function to the bit (specification, Scaling pipeline).
-Its equivalence with release 1.0.1's element is checked by simulating
-every sum with each factor and all offsets on 4,096 sums, and the testbench
-passes. In a synthesis of the top alone it
-falls from 43,323 cells and 7,317 flip-flops to 34,872 and 4,002. Built
-to global route on 4 threads (run T17-P), it has 39,649 cells and
-5,250 um2 against 47,804 cells and 6,906 um2 for release 1.0.1's top at the
-same stage, no overflow, and +0.6 ps of setup slack at 1,040 ps after
-repair. The layout figures in this README are release 1.0.1's. `make
-signoff` on a later commit builds the new top, which has not been routed in
-detail or signed off.
+Release 1.1 rebuilds the top with a scaling pipeline four stages deep
+instead of eight, with the same function to the bit (specification, Scaling
+pipeline), and is not signed off yet. Its first run, `make signoff
+THREADS=8` from a clean checkout of commit 2d5ea80 (runs L10 and T18, 223
+minutes), gave SIGNOFF PASS for `hru_lane` and `hru_lane_1000`, with the
+lane byte-identical to release 1.0.1's, and SIGNOFF FAIL for `hru` and
+`hru_1000` on one check, port skew: the output and input registers of the
+stream ports were clocked up to 56.6 ps before the mean clock arrival,
+against 5% of the period (52 ps at 1,040 ps, 50 ps at 1,000 ps). Every other
+check of the top passed at both steppings, and so did every own check. The
+top's cell area is 5,193.0 um2 against release 1.0.1's 6,839.4 um2 (24%
+less, goal at most 6,150 um2). The tree stage now moves the early port
+registers too (commit 6a7b39a, run T19-P), and both items stand in
+signoff/pending until a `make signoff` passes them. That run's sign-off
+found no lock beside its clone, so its lock check was not applicable;
+`signoff run --only lock` afterwards passed at all four configurations.
+The table under Release 1.1 compares the two releases.
 
-The top is built against the lanes' views with their wires. Its tree starts
-behind three delay buffers, so that the lanes, fed from the tree's root, are
-clocked with the top's registers (445.7 ps at the top, 440.9 to 457.8 ps in
-the lanes). It routes with no overflow and no routing violation; a routed
-ECO then buffers 17 slow nets with 58 buffers and delays 16 inputs short of
-hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at 1,040 ps passes
-every check (setup +20.9 ps, hold +11.2 ps in operation and +9.6 ps in
-shift, port skew 44.0 ps at FF against 52 ps, no pin over the slew limit).
-At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every check passes
-(setup +7.7 ps), levels among them, since the lane's own 1,000 ps run passes
-(setup +35.8 ps with no swap).
-Flat timing across both levels passes in both modes at both steppings
-(+28.7 ps setup and +2.3 ps shift hold at 1,040 ps). Nothing is pending
-(signoff/pending is empty); runs/runs.rst records both releases.
+In release 1.0.1 the top is built against the lanes' views with their wires.
+Its tree starts behind three delay buffers, so that the lanes, fed from the
+tree's root, are clocked with the top's registers (445.7 ps at the top,
+440.9 to 457.8 ps in the lanes). It routes with no overflow and no routing
+violation; a routed ECO then buffers 17 slow nets with 58 buffers and delays
+16 inputs short of hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at
+1,040 ps passes every check (setup +20.9 ps, hold +11.2 ps in operation and
++9.6 ps in shift, port skew 44.0 ps at FF against 52 ps, no pin over the
+slew limit). At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every
+check passes (setup +7.7 ps), levels among them, since the lane's own 1,000
+ps run passes (setup +35.8 ps with no swap). Flat timing across both levels
+passes in both modes at both steppings (+28.7 ps setup and +2.3 ps shift
+hold at 1,040 ps). Nothing was pending at release 1.0.1; signoff/pending now
+holds release 1.1's two port-skew items. runs/runs.rst records every release
+run.
 
 ## Targets and results
 
@@ -89,15 +94,49 @@ L7 and T14.
 | ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, sign-off goal, frozen check from the first stepping's DEF); top 5 of 47,886 (0.01%, sign-off goal) after the first stepping's routed ECO (58 buffers, 16 delay cells) and 82 closing swaps (0.17%) | L9-ECO, T16-ECO |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the lane and the top at 1,040 ps and at 1,000 ps (release 1.0.1; release 1.0 was OPEN at 1,000 ps on tool items) | L9, L9-ECO, T16, T16-ECO |
 
-The top is 2.7 times the planned cell count of its own logic. In a synthesis
-of each unit alone the eight scaling elements, each a 22 x 16 bit multiplier
-with normalization and rounding, came to about 19,800 cells before their
-extra pipeline stage, and the eight-tile egress FIFO to about 5,300. The
-design was neither padded nor cut to meet the estimate, and the north band is
-31.9 um deep instead of about 12 um as a result. Release 1.1 reworks the
-scaling pipeline for this reason, with the function unchanged; on T17-P's
-placement the band is 21.1 um deep and the outline 283.824 x 242.460 um
-(1.17:1).
+In release 1.0.1 the top is 2.7 times the planned cell count of its own
+logic. In a synthesis of each unit alone the eight scaling elements, each a
+22 x 16 bit multiplier with normalization and rounding, came to about
+19,800 cells before their extra pipeline stage, and the eight-tile egress
+FIFO to about 5,300. The design was neither padded nor cut to meet the
+estimate, and the north band is 31.9 um deep instead of about 12 um as a
+result. Release 1.1 reworks the scaling pipeline for this reason, with the
+function unchanged: its top synthesizes to 34,872 cells (2.2 times the
+plan), and in run T18 the band is 21.1 um deep and the outline 283.824 x
+242.460 um (1.17:1).
+
+## Release 1.1
+
+Release 1.0.1's figures are from its release run (commit b4a15e0, runs
+L9, T16 and T16-ECO), release 1.1's from its first run (commit 2d5ea80,
+runs L10, T18 and T18-ECO), which failed the top's port skew at both
+steppings. Both are from `signoff run --record` unless the row names an
+own check. The lane is the same in both.
+
+| figure | release 1.0.1 | release 1.1, first run |
+|---|---|---|
+| top, synthesized cells | 43,323 (T16) | 34,872 (T18) |
+| top, synthesized flip-flops | 7,317 (T16) | 4,002 (T18) |
+| top, placed cells | 47,878 (T16) | 39,733 (T18) |
+| top, cell area (goal at most 6,150 um2) | 6,839.4 um2 (T16) | 5,193.0 um2 (T18) |
+| die area, outline, aspect ratio | 71,881 um2, 283.824 x 253.260 um, 1.12:1 (T16) | 68,816 um2, 283.824 x 242.460 um, 1.17:1 (T18) |
+| utilization (own check) | 50.6% (T16) | 49.5% (T18) |
+| power on the workload at TT, whole block | 310.9 mW, 317.0 mW at 1,000 ps (T16, T16-ECO) | 303.5 mW, 309.4 mW at 1,000 ps (T18, T18-ECO) |
+| power of the top's own cells (clock, sequential, combinational) | 19.5 mW (7.6, 9.5, 2.4) (T16) | 12.2 mW (4.9, 5.1, 2.2) (T18) |
+| worst setup at 1,040 ps | +20.9 ps (T16) | +7.8 ps (T18) |
+| worst hold at 1,040 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16) | +13.7 ps, +0.4 ps (T18) |
+| worst setup at 1,000 ps | +7.7 ps (T16-ECO) | +7.8 ps (T18-ECO) |
+| worst hold at 1,000 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16-ECO) | +13.7 ps, +0.4 ps (T18-ECO) |
+| flat timing at 1,040 ps, setup, hold, shift hold (own check) | +28.7 ps, +4.8 ps, +2.3 ps (T16) | +5.8 ps, +2.4 ps, +1.7 ps (T18) |
+| port skew at SS (at most 52 ps, 50 ps at 1,000 ps) | 44.0 ps (T16) | 56.6 ps, fails (T18, T18-ECO) |
+| ECO instances touched at 1,000 ps | 5 of 47,886, 0.01% (T16-ECO) | 451 of 39,741, 1.14% (T18-ECO) |
+| IR total, lane's worst plus top's worst, VDD and VSS | 1.44%, 1.42% (L9, T16) | 1.44%, 1.43% (L10, T18) |
+| sign-off | PASS at all four configurations | lane PASS at both steppings, top FAIL at both on port skew |
+
+The hold in shift mode at FF is thin in T18: +0.4 ps from `scan_in[16]`
+to the first register of its chain, which the routed ECO's hold list, at
+a margin of 10 ps, did not list. T18's figures come from a database that
+failed sign-off and will change with the next build.
 
 ## RTL freeze
 
@@ -121,7 +160,7 @@ after release 1.0.1, with the four-stage scaling pipeline, `signoff run
 --only lock,design,bench,coverage,mutants` on the top gives the same
 throughput (1,859 cycles), coverage (99.8% of lines, 99.5% of branches) and
 mutant score (28 of 30, 19 of 20 in control, the same three survivors at the
-top), and `make ci` passes (14 steps).
+top), and `make ci` passes (16 steps).
 
 | item | result | run |
 |---|---|---|
@@ -149,8 +188,10 @@ Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 `signoff` does not measure these, so the project has short scripts of its
 own, each with a test under tests/checks that shows it failing on a bad
 input. The tests run in CI, except flat timing's, which needs both levels'
-final netlists and runs in `make signoff`. Every figure below but the
-scaling check's comes from the run of release 1.0.1, `make signoff` from a clean checkout of commit b4a15e0.
+final netlists and runs in `make signoff`. Every figure below but those
+of the scaling and STATUS checks comes from the run of release 1.0.1,
+`make signoff` from a clean checkout of commit b4a15e0. Release 1.1's
+first run passed every own check too (runs/runs.rst).
 
 | check | script | lane | top |
 |---|---|---|---|
@@ -160,6 +201,7 @@ scaling check's comes from the run of release 1.0.1, `make signoff` from a clean
 | utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L9) | passes, 50.6% (T16) |
 | flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T16 with L9 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T16-ECO with L9-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps. Its bad-input test passes, and it fails when it finds no global hold path |
 | the scaling element against release 1.0.1's, bit for bit: every 23-bit sum with each of the 8 factors, and 4,096 sums with all 512 offsets (Verilator) | tests/checks/scale_equiv.sh | - | passes on the RTL after release 1.0.1: 83,886,080 cases, 0 mismatches, in `make ci`; its bad-input test (rounding half up) fails it with 1,655 mismatches |
+| STATUS bit 3 ("a vector is in the unit") every core cycle of the top RTL, from two cycles after a vector's first beat until its last tile, and clear once the unit is empty, with ring reads of STATUS as a cross-check (Verilator) | tests/checks/status_busy.sh | - | passes: 63 vectors (the smallest and largest, 13 back to back, 48 with output stalls, input gaps or both), 108,281 cycles checked, 0 gaps, in `make ci`; its bad-input test (bit 3 forced clear for one cycle) fails it. A vector whose first beat is taken while a mask write to its slot is being made opens a cycle late; that case is not driven |
 
 ## Documents
 
@@ -196,13 +238,13 @@ only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, the scaling element's equivalence check and its bad-input test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
+| `make ci` | the test command: model check, the scaling element's equivalence check, the STATUS check, their bad-input tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the floorplan check, the own checks' bad-input tests, `signoff run --early` on both levels |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its abstract and timing views for the top, one corner a session |
 | `make top-final` | the top to GDS, against the lane's views, with the lane's GDS merged, and its closing stages at 1,040 ps (build/hru/close): the routed ECO, then Vt swaps; the closed database is signed off |
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
-| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1), outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1; 223 minutes for release 1.1's first run), outside CI |
 
 Runs pin their thread count with `THREADS` (default 4; the release runs use
 8, as did L7 and T14, which they repeated). A stage is rebuilt
