@@ -41,11 +41,14 @@ against 5% of the period (52 ps at 1,040 ps, 50 ps at 1,000 ps). Every other
 check of the top passed at both steppings, and so did every own check. The
 top's cell area is 5,193.0 um2 against release 1.0.1's 6,839.4 um2 (24%
 less, goal at most 6,150 um2). The tree stage now moves the early port
-registers too (commit 6a7b39a, run T19-P), and both items stand in
-signoff/pending until a `make signoff` passes them. That run's sign-off
+registers too (commit 6a7b39a). Built with it from T18's placement (run
+T19-P), the top passes sign-off's clocks check at both steppings (port skew
+20.4 ps) and its slack check at 1,040 ps, but at 1,000 ps the ECO's setup
+swaps left one hold path 2.2 ps short at FF. The three items stand in
+signoff/pending until a `make signoff` passes them. The first run's sign-off
 found no lock beside its clone, so its lock check was not applicable;
-`signoff run --only lock` afterwards passed at all four configurations.
-The table under Release 1.1 compares the two releases.
+`signoff run --only lock` afterwards passed at all four configurations. The
+table under Release 1.1 compares the two releases.
 
 In release 1.0.1 the top is built against the lanes' views with their wires.
 Its tree starts behind three delay buffers, so that the lanes, fed from the
@@ -60,7 +63,7 @@ check passes (setup +7.7 ps), levels among them, since the lane's own 1,000
 ps run passes (setup +35.8 ps with no swap). Flat timing across both levels
 passes in both modes at both steppings (+28.7 ps setup and +2.3 ps shift
 hold at 1,040 ps). Nothing was pending at release 1.0.1; signoff/pending now
-holds release 1.1's two port-skew items. runs/runs.rst records every release
+holds release 1.1's three items. runs/runs.rst records every release
 run.
 
 ## Targets and results
