@@ -66,7 +66,17 @@ proc faster_flavour {master} {
   return ""
 }
 
+# A swap also speeds the short paths through the cell, so each pass is
+# followed by a hold check at both corners: every cell of the pass on a
+# path with less hold than the floor goes back to its flavour before the
+# pass and is kept from later passes. The floor is 3 ps, or the hold at the
+# start where that is less. Without it, the ECO to 1,000 ps on run T19-P
+# took a register-to-register path from +6.8 to -2.2 ps of hold at FF.
 set setup_margin 5.0
+set hold_start [sta::worst_slack -min]
+set hold_floor [expr {min(3.0, $hold_start)}]
+set kept [dict create]
+set hold_takebacks 0
 for {set pass 1} {$pass <= 20} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
@@ -75,23 +85,48 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   foreach path $paths {
     foreach point [get_property $path points] {
       if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[dict exists $kept $name]} continue
       set master [get_property $cell ref_name]
       if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
-      dict set cells [get_full_name $cell] $master
+      dict set cells $name $master
     }
   }
-  set moved 0
+  set moved [dict create]
   dict for {name master} $cells {
     set faster [faster_flavour $master]
     if {$faster ne ""} {
       replace_cell $name $faster
-      incr moved
+      dict set moved $name $master
     }
   }
-  puts [format "pass %d: %d paths within %.0f ps, %d cells one flavour faster, setup %.1f ps, hold %.1f ps" \
-    $pass [llength $paths] $setup_margin $moved [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {$moved == 0} break
+  set taken_back 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set hold_paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_floor]
+    set back 0
+    foreach path $hold_paths {
+      foreach point [get_property $path points] {
+        if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} continue
+        set name [get_full_name $cell]
+        if {![dict exists $moved $name]} continue
+        replace_cell $name [dict get $moved $name]
+        dict unset moved $name
+        dict set kept $name 1
+        incr back
+      }
+    }
+    incr taken_back $back
+    if {$back == 0} break
+  }
+  incr hold_takebacks $taken_back
+  puts [format "pass %d: %d paths within %.0f ps, %d cells one flavour faster, %d taken back for hold, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $paths] $setup_margin [dict size $moved] $taken_back \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {[dict size $moved] == 0} break
 }
+puts [format "setup passes: %d swaps taken back for hold (floor %.1f ps, %.1f ps at the start)" \
+  $hold_takebacks $hold_floor $hold_start]
 
 # slew
 # Hold repair's delay cells drive weakly, and detailed routing lengthened
