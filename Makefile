@@ -210,12 +210,13 @@ ECO_DEPS = $(call source_stamps,eco/timing_swap.tcl flow/$(1)/setup.tcl flow/com
 
 # Before the swaps, a routed ECO buffers the nets that detailed routing made
 # too slow for the slew limit and delays the scan inputs short of hold in
-# shift mode, and routes what it changed. It times shift mode in a session
-# of its own, which lists the scan inputs.
+# shift mode, and routes what it changed. It lists the inputs short of hold
+# at FF in a session for each mode, with the fast corner alone.
 FIX_DEPS = $(call source_stamps,eco/route_fix.tcl flow/hru/setup.tcl flow/common/procs.tcl constraints/hru.func.sdc constraints/hru.shift.sdc constraints/hru.common.sdc)
 
 build/hru/close/6_fix.odb: build/hru/6_final.odb $(FIX_DEPS)
-	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=hold_list $(call run_stage,hru,6_fix_hold_list,eco/route_fix.tcl)
+	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=hold_list ECO_MODE=shift $(call run_stage,hru,6_fix_hold_list_shift,eco/route_fix.tcl)
+	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=hold_list ECO_MODE=func $(call run_stage,hru,6_fix_hold_list_func,eco/route_fix.tcl)
 	ECO_SOURCE=6_final.odb ECO_DIR=close ECO_NAME=6_fix ECO_STEP=apply $(call run_stage,hru,6_fix,eco/route_fix.tcl)
 
 build/hru/close/6_fix.def build/hru/close/6_fix.v build/hru/close/6_fix.spef: build/hru/close/6_fix.odb ;

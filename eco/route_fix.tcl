@@ -11,16 +11,20 @@ source flow/$::env(LEVEL)/setup.tcl
 # can mend those, since a flop's output has no faster flavour and the scan
 # inputs' delay cells are the slowest flavour already.
 #
-# The stage runs in two sessions, one a mode, because a session holds the
-# constraints of one mode: ECO_STEP=hold_list times shift mode and lists
-# the inputs short of hold there, and ECO_STEP=apply adds those of
+# The stage runs in three sessions, because a session holds the
+# constraints of one mode: ECO_STEP=hold_list with ECO_MODE=shift and then
+# func lists the inputs short of hold in each mode at FF, and
+# ECO_STEP=apply adds those that it finds itself at either corner in
 # operation, makes the edits and routes.
 set source_stage $::env(ECO_SOURCE)
 set eco_dir $::env(ECO_DIR)
 set eco_name $::env(ECO_NAME)
 set step $::env(ECO_STEP)
 file mkdir [build_path $eco_dir] [report_path $eco_dir]
-set hold_list [report_path $eco_dir/${eco_name}_hold_list.txt]
+set list_modes {shift func}
+proc hold_list_file {mode} {
+  return [report_path $::eco_dir/${::eco_name}_hold_list_$mode.txt]
+}
 
 # margins
 # Sign-off extracts the wires again with its own via resistances, which
@@ -32,12 +36,25 @@ set slew_share 0.90
 set hold_cell HB1xp67_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_L
 
+# The hold lists are made with the fast corner alone, as sign-off times
+# each corner in a session of its own. The port budgets count from the
+# register nearest the mean clock arrival at every corner loaded. With both
+# corners loaded, the shift-mode session on T19-P's closed database took
+# them from dist_data[11]_reg, clocked 21.9 ps after the mean at FF, where
+# sign-off takes a register at the mean, and it found +21.3 ps of hold from
+# scan_in[16] to the first register of its chain; sign-off found +0.3 ps.
 load_stage $source_stage
-read_kit_libs
-set_wire_parasitics
 set source_spef [build_path [file rootname $source_stage].spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner $source_spef
+if {$step eq "hold_list"} {
+  read_kit_libs fast
+  set_wire_parasitics
+  read_spef $source_spef
+} else {
+  read_kit_libs
+  set_wire_parasitics
+  foreach corner {slow fast} {
+    read_spef -corner $corner $source_spef
+  }
 }
 
 # names from the timer, as patterns that match only themselves
@@ -74,37 +91,57 @@ proc hold_endpoints {} {
 }
 
 if {$step eq "hold_list"} {
-  read_constraints shift
-  # This session times shift mode as sign-off does, with scan_en held at 1,
-  # and OpenSTA passes no clock edge through a clock gate whose test enable
-  # is held at 1, so the registers behind the read-side gate would have no
-  # clock here, while sign-off times them: its one shift-mode hold miss at
-  # FF in run T13 (-4.8 ps) was launched there. With the test enable set to
-  # 0 the clock passes through the gate with the gate's own delay, which is
-  # its timing in shift. (The flow's shift stage leaves scan_en free, which
-  # times them too: on T16's clock-tree database a register behind the gate
-  # has a clock arrival of 477.4 ps there, and none with scan_en held.)
-  set opened 0
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+  set mode $::env(ECO_MODE)
+  if {$mode ni $list_modes} {
+    error "ECO_MODE is one of $list_modes, not $mode"
+  }
+  if {$mode eq "shift"} {
+    # Shift mode holds scan_en at 1, and OpenSTA passes no clock edge
+    # through a clock gate whose test enable is held at 1, so the registers
+    # behind the read-side gate would have no clock here, while sign-off
+    # times them: its one shift-mode hold miss at FF in run T13 (-4.8 ps)
+    # was launched there. The test enables are set to 0 before the
+    # constraints are read, so that the clock passes each gate with the
+    # gate's own delay, which is its timing in shift, and so that those
+    # registers count in the mean clock arrival that the port budgets
+    # start from, as in sign-off, whose mean in shift mode equals its mean
+    # in operation (274.4 ps at FF in run T19-P). The flow's shift stage
+    # leaves scan_en free, which times them too.
+    set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
+      -filter "lib_pin_name == SE"]
+    foreach pin $gate_pins {
       set_case_analysis 0 $pin
-      incr opened
     }
   }
-  puts "clock gates opened for shift-mode timing: $opened"
-  if {$opened == 0} {
-    error "no clock gate has its test enable held at 1 in shift mode"
+  read_constraints $mode
+  if {$mode eq "shift"} {
+    # each gate's test enable is driven high in shift mode, else the
+    # opening above stood for nothing
+    set held 0
+    foreach pin $gate_pins {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] eq "1"} {
+        incr held
+      }
+    }
+    puts "clock gates opened for shift-mode timing: $held of [llength $gate_pins] held at 1 by their test enable"
+    if {$held == 0} {
+      error "no clock gate has its test enable held at 1 in shift mode"
+    }
   }
-  report_timing_summary [report_path $eco_dir/${eco_name}_shift_before.txt]
-  set out [open $hold_list w]
+  puts [format "mean clock arrival at FF in %s mode: %.1f ps" $mode [mean_clock_arrival clk]]
+  set out [open [report_path $eco_dir/${eco_name}_${mode}_fast.txt] w]
+  puts $out [format "mean_clock_arrival_ps %.1f" [mean_clock_arrival clk]]
+  puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+  close $out
+  set out [open [hold_list_file $mode] w]
   set count 0
   foreach item [hold_endpoints] {
     puts $out [format "%s %.1f" {*}$item]
     incr count
   }
   close $out
-  puts "hold list: $count endpoints within $hold_margin ps of hold in shift mode"
+  puts "hold list: $count endpoints within $hold_margin ps of hold at FF in $mode mode"
   exit
 }
 if {$step ne "apply"} {
@@ -145,20 +182,24 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-# The hold list is read and checked before anything changes.
-if {![file exists $hold_list]} {
-  error "no hold list: run the stage with ECO_STEP=hold_list first"
-}
+# The hold lists are read and checked before anything changes.
 set hold_items {}
-set file [open $hold_list]
-foreach line [split [read $file] "\n"] {
-  if {$line eq ""} continue
-  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin_name slack]} {
-    error "unparsed line in the hold list: $line"
+foreach mode $list_modes {
+  set hold_list [hold_list_file $mode]
+  if {![file exists $hold_list]} {
+    error "no hold list for $mode mode: run the stage with ECO_STEP=hold_list ECO_MODE=$mode first"
   }
-  lappend hold_items [list $pin_name $slack shift]
+  set file [open $hold_list]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin_name slack]} {
+      error "unparsed line in the hold list: $line"
+    }
+    lappend hold_items [list $pin_name $slack $mode]
+  }
+  close $file
 }
-close $file
+# and those in operation at either corner, the slow one too
 foreach item [hold_endpoints] {
   lappend hold_items [list {*}$item func]
 }
