@@ -274,8 +274,13 @@ proc touch_net {net} {
 # way instead, upright from the driver and then across, and a net with
 # more loads than a group gets a buffer for each group of its loads. Of
 # T13's pins over the limit at FF, eight were loads of one buffer's net of
-# 89 loads.
+# 89 loads. A net of several loads that reach farther than 60 um from the
+# driver gets its buffers among its loads too: in run T19-P a buffer
+# beside the driver of net3104, whose 11 loads lay 40 to 120 um away, still
+# drove 29 fF of wire and left one load at 320.0 ps against 320 ps, and
+# two at 320.8 and 320.5 ps in sign-off on run T21-P.
 set repeat_span 50.0
+set spread_reach 60.0
 set group_size 24
 set index 0
 dict for {net_name net} $slew_nets {
@@ -318,9 +323,10 @@ dict for {net_name net} $slew_nets {
     }
     puts $log [format "slew %s, %.0f um from %s to %s: %d repeaters (%s)" $net_name $reach \
       [get_full_name $driver] [get_full_name $load] $count $slew_buffer]
-  } elseif {[llength $loads] > $group_size} {
-    # A net of many loads is split: its loads, in order along the row,
-    # make groups of at most group_size, each with a buffer at its centre.
+  } elseif {[llength $loads] > $group_size || $reach > $spread_reach} {
+    # A net of many or far loads is split: its loads, in order along the
+    # row, make groups of at most group_size, each with a buffer at its
+    # centre.
     set placed {}
     foreach load $loads {
       lappend placed [list $load {*}[object_location $load]]
