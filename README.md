@@ -10,7 +10,7 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes, run T18 (release 1.1, first run, not signed off)](runs/hru_final.png)
+![routed top with its four lanes at 1,040 ps, run T20 (release 1.1, second run, not signed off)](runs/hru_final.png)
 
 Release 1.0.1 is the build of commit b4a15e0 by `make signoff` from a clean
 checkout with an empty build folder (runs L9 and T16, 252 minutes on 15
@@ -33,22 +33,30 @@ Release 1.1 rebuilds the top with a scaling pipeline four stages deep
 instead of eight, with the same function to the bit (specification, Scaling
 pipeline), and is not signed off yet. Its first run, `make signoff
 THREADS=8` from a clean checkout of commit 2d5ea80 (runs L10 and T18, 223
-minutes), gave SIGNOFF PASS for `hru_lane` and `hru_lane_1000`, with the
-lane byte-identical to release 1.0.1's, and SIGNOFF FAIL for `hru` and
-`hru_1000` on one check, port skew: the output and input registers of the
-stream ports were clocked up to 56.6 ps before the mean clock arrival,
-against 5% of the period (52 ps at 1,040 ps, 50 ps at 1,000 ps). Every other
-check of the top passed at both steppings, and so did every own check. The
-top's cell area is 5,193.0 um2 against release 1.0.1's 6,839.4 um2 (24%
-less, goal at most 6,150 um2). The tree stage now moves the early port
-registers too (commit 6a7b39a). Built with it from T18's placement (run
-T19-P), the top passes sign-off's clocks check at both steppings (port skew
-20.4 ps) and its slack check at 1,040 ps, but at 1,000 ps the ECO's setup
-swaps left one hold path 2.2 ps short at FF. The three items stand in
-signoff/pending until a `make signoff` passes them. The first run's sign-off
-found no lock beside its clone, so its lock check was not applicable;
-`signoff run --only lock` afterwards passed at all four configurations. The
-table under Release 1.1 compares the two releases.
+minutes), failed the top at both steppings on port skew. Its second run,
+from a clean checkout of commit eabfdff (runs L11 and T20, 211 minutes),
+gave SIGNOFF PASS for `hru_lane` and `hru_lane_1000`, with the lane
+byte-identical to release 1.0.1's, and SIGNOFF FAIL for `hru` and
+`hru_1000` on one check, electrical: one pin at 0.32 ns against a slew
+limit of 0.32 ns (0.008 ps over in the flow). Port skew passed (20.4 ps),
+and every other check of the top passed at both steppings. The own flat
+timing check failed at both steppings by 0.2 ps, on a hold path from lane
+0's output register into the top, because the lanes' timing views carry
+only the late clock-to-output arc (runs/runs.rst, release 1.1's second
+run). Every other own check passed. The top's cell area is 5,213.0 um2
+against release 1.0.1's 6,839.4 um2 (24% less, goal at most 6,150 um2).
+
+Commits after eabfdff change the routed ECO, which closes the top:
+its hold lists are made at FF with one corner loaded (eca53ba), and a slow
+net with far loads is buffered among them (7ea5eff). Built from T19-P's
+routed database (runs T21-P and T22-P), they pass sign-off's electrical,
+clocks and slack checks at both steppings, and T22-P's whole sign-off run
+at 1,040 ps failed only on the lane run and recorded figures that its
+checkout lacked; flat timing still fails there by 0.6 ps on the same lane
+path. No release run has built them yet. signoff/pending lists the two items that
+failed in the second run; they come out before the next release run,
+since sign-off fails a pending item that passes. The table under Release
+1.1 compares the two releases.
 
 In release 1.0.1 the top is built against the lanes' views with their wires.
 Its tree starts behind three delay buffers, so that the lanes, fed from the
@@ -62,9 +70,8 @@ slew limit). At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every
 check passes (setup +7.7 ps), levels among them, since the lane's own 1,000
 ps run passes (setup +35.8 ps with no swap). Flat timing across both levels
 passes in both modes at both steppings (+28.7 ps setup and +2.3 ps shift
-hold at 1,040 ps). Nothing was pending at release 1.0.1; signoff/pending now
-holds release 1.1's three items. runs/runs.rst records every release
-run.
+hold at 1,040 ps). Nothing was pending at release 1.0.1. runs/runs.rst
+records every release run.
 
 ## Targets and results
 
@@ -111,35 +118,45 @@ plan), and in run T18 the band is 21.1 um deep and the outline 283.824 x
 ## Release 1.1
 
 Release 1.0.1's figures are from its release run (commit b4a15e0, runs
-L9, T16 and T16-ECO), release 1.1's from its first run (commit 2d5ea80,
-runs L10, T18 and T18-ECO), which failed the top's port skew at both
-steppings. Both are from `signoff run --record` unless the row names an
-own check. The lane is the same in both.
+L9, T16 and T16-ECO), release 1.1's from its second run (commit eabfdff,
+runs L11, T20 and T20-ECO), which failed the top's electrical check at
+both steppings and the own flat timing check. Both are from `signoff run
+--record` unless the row names an own check. The lane is the same in both.
+The first run (commit 2d5ea80, runs T18 and T18-ECO) gave the same
+synthesis and outline, 39,733 placed cells and 5,193.0 um2, and failed on
+port skew (runs/release-1.1-run1.txt).
 
-| figure | release 1.0.1 | release 1.1, first run |
+| figure | release 1.0.1 | release 1.1, second run |
 |---|---|---|
-| top, synthesized cells | 43,323 (T16) | 34,872 (T18) |
-| top, synthesized flip-flops | 7,317 (T16) | 4,002 (T18) |
-| top, placed cells | 47,878 (T16) | 39,733 (T18) |
-| top, cell area (goal at most 6,150 um2) | 6,839.4 um2 (T16) | 5,193.0 um2 (T18) |
-| die area, outline, aspect ratio | 71,881 um2, 283.824 x 253.260 um, 1.12:1 (T16) | 68,816 um2, 283.824 x 242.460 um, 1.17:1 (T18) |
-| utilization (own check) | 50.6% (T16) | 49.5% (T18) |
-| power on the workload at TT, whole block | 310.9 mW, 317.0 mW at 1,000 ps (T16, T16-ECO) | 303.5 mW, 309.4 mW at 1,000 ps (T18, T18-ECO) |
-| power of the top's own cells (clock, sequential, combinational) | 19.5 mW (7.6, 9.5, 2.4) (T16) | 12.2 mW (4.9, 5.1, 2.2) (T18) |
-| worst setup at 1,040 ps | +20.9 ps (T16) | +7.8 ps (T18) |
-| worst hold at 1,040 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16) | +13.7 ps, +0.4 ps (T18) |
-| worst setup at 1,000 ps | +7.7 ps (T16-ECO) | +7.8 ps (T18-ECO) |
-| worst hold at 1,000 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16-ECO) | +13.7 ps, +0.4 ps (T18-ECO) |
-| flat timing at 1,040 ps, setup, hold, shift hold (own check) | +28.7 ps, +4.8 ps, +2.3 ps (T16) | +5.8 ps, +2.4 ps, +1.7 ps (T18) |
-| port skew at SS (at most 52 ps, 50 ps at 1,000 ps) | 44.0 ps (T16) | 56.6 ps, fails (T18, T18-ECO) |
-| ECO instances touched at 1,000 ps | 5 of 47,886, 0.01% (T16-ECO) | 451 of 39,741, 1.14% (T18-ECO) |
-| IR total, lane's worst plus top's worst, VDD and VSS | 1.44%, 1.42% (L9, T16) | 1.44%, 1.43% (L10, T18) |
-| sign-off | PASS at all four configurations | lane PASS at both steppings, top FAIL at both on port skew |
+| top, synthesized cells | 43,323 (T16) | 34,872 (T20) |
+| top, synthesized flip-flops | 7,317 (T16) | 4,002 (T20) |
+| top, placed cells | 47,878 (T16) | 40,005 (T20) |
+| top, cell area (goal at most 6,150 um2) | 6,839.4 um2 (T16) | 5,213.0 um2 (T20) |
+| die area, outline, aspect ratio | 71,881 um2, 283.824 x 253.260 um, 1.12:1 (T16) | 68,816 um2, 283.824 x 242.460 um, 1.17:1 (T20) |
+| utilization (own check) | 50.6% (T16) | 49.7% (T20) |
+| power on the workload at TT, whole block | 310.9 mW, 317.0 mW at 1,000 ps (T16, T16-ECO) | 303.8 mW, 309.7 mW at 1,000 ps (T20, T20-ECO) |
+| power of the top's own cells (clock, sequential, combinational) | 19.5 mW (7.6, 9.5, 2.4) (T16) | 12.5 mW (5.2, 5.1, 2.2) (T20) |
+| worst setup at 1,040 ps | +20.9 ps (T16) | +5.5 ps (T20) |
+| worst hold at 1,040 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16) | +6.8 ps, +0.3 ps (T20) |
+| worst setup at 1,000 ps | +7.7 ps (T16-ECO) | +8.5 ps (T20-ECO) |
+| worst hold at 1,000 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16-ECO) | +6.0 ps, +0.3 ps (T20-ECO) |
+| flat timing at 1,040 ps, setup, hold, shift hold (own check) | +28.7 ps, +4.8 ps, +2.3 ps (T16) | +5.5 ps, -0.2 ps (fails), shift not run (T20) |
+| port skew at SS (at most 52 ps, 50 ps at 1,000 ps) | 44.0 ps (T16) | 20.4 ps (T20, T20-ECO) |
+| worst slew at SS (at most 0.32 ns) | 0.279 ns (T16) | 0.32 ns, 1 pin over, fails (T20, T20-ECO) |
+| ECO instances touched at 1,000 ps | 5 of 47,886, 0.01% (T16-ECO) | 140 of 40,005, 0.35% (T20-ECO) |
+| IR total, lane's worst plus top's worst, VDD and VSS | 1.44%, 1.42% (L9, T16) | 1.44%, 1.43% (L11, T20) |
+| sign-off | PASS at all four configurations | lane PASS at both steppings, top FAIL at both on electrical |
 
-The hold in shift mode at FF is thin in T18: +0.4 ps from `scan_in[16]`
-to the first register of its chain, which the routed ECO's hold list, at
-a margin of 10 ps, did not list. T18's figures come from a database that
-failed sign-off and will change with the next build.
+The hold in shift mode at FF is thin in T18 and T20 (+0.4 and +0.3 ps),
+from `scan_in[16]` to the first register of its chain. The routed ECO's
+hold list had timed it at +21.3 ps, since with both corners loaded its
+port budgets started from a register 21.9 ps after the mean clock arrival
+at FF; commit eca53ba makes the lists with the fast corner alone (run
+T21-P: +6.2 ps). The power of the top's own cells is sign-off's clock,
+sequential and combinational groups; the rest of the block's power is the
+lanes and SRAMs. runs/signoff.csv still holds release 1.0.1's recorded
+figures: the second run wrote release 1.1's there in its clone, but they
+come from a run that did not sign off, so they are not committed.
 
 ## RTL freeze
 
@@ -194,7 +211,10 @@ input. The tests run in CI, except flat timing's, which needs both levels'
 final netlists and runs in `make signoff`. Every figure below but those
 of the scaling and STATUS checks comes from the run of release 1.0.1,
 `make signoff` from a clean checkout of commit b4a15e0. Release 1.1's
-first run passed every own check too (runs/runs.rst).
+first run passed every own check too; its second run passed every one but
+flat timing, which failed at both steppings with -0.2 ps of hold from lane
+0's output register into the top, and did not reach shift mode
+(runs/runs.rst).
 
 | check | script | lane | top |
 |---|---|---|---|
@@ -247,7 +267,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
-| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1; 223 minutes for release 1.1's first run), outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1; 223 and 211 minutes for release 1.1's first and second runs), outside CI |
 
 Runs pin their thread count with `THREADS` (default 4; the release runs use
 8, as did L7 and T14, which they repeated). A stage is rebuilt
