@@ -47,13 +47,18 @@ run). Every other own check passed. The top's cell area is 5,213.0 um2
 against release 1.0.1's 6,839.4 um2 (24% less, goal at most 6,150 um2).
 
 Commits after eabfdff change the routed ECO, which closes the top:
-its hold lists are made at FF with one corner loaded (eca53ba), and a slow
-net with far loads is buffered among them (7ea5eff). Built from T19-P's
-routed database (runs T21-P and T22-P), they pass sign-off's electrical,
-clocks and slack checks at both steppings, and T22-P's whole sign-off run
-at 1,040 ps failed only on the lane run and recorded figures that its
-checkout lacked; flat timing still fails there by 0.6 ps on the same lane
-path. No release run has built them yet. signoff/pending lists the two items that
+its hold lists are made at FF with one corner loaded (eca53ba), a slow net
+with far loads is buffered among them (7ea5eff), and the lists count the
+lanes' late arcs with an early derate of 0.80 (2473100). Built from
+T19-P's routed database (runs T21-P, T22-P and T23-P), the first two pass
+sign-off's electrical, clocks and slack checks at both steppings, and
+T22-P's whole sign-off run at 1,040 ps failed only on the lane run and
+recorded figures that its checkout lacked, but flat timing still failed
+there by 0.6 ps. With the third (T23-P), flat timing passes at both
+steppings (hold +7.3 ps, shift hold +1.5 ps) and sign-off's electrical,
+clocks and slack checks pass at both (setup +16.2 and +8.7 ps, hold +8.6
+ps); its worst slew is a clock net 2.4 ps under the limit. No release
+run has built these commits yet. signoff/pending lists the two items that
 failed in the second run; they come out before the next release run,
 since sign-off fails a pending item that passes. The table under Release
 1.1 compares the two releases.
