@@ -58,10 +58,10 @@ there by 0.6 ps. With the third (T23-P), flat timing passes at both
 steppings (hold +7.3 ps, shift hold +1.5 ps) and sign-off's electrical,
 clocks and slack checks pass at both (setup +16.2 and +8.7 ps, hold +8.6
 ps); its worst slew is a clock net 2.4 ps under the limit. No release
-run has built these commits yet. signoff/pending lists the two items that
-failed in the second run; they come out before the next release run,
-since sign-off fails a pending item that passes. The table under Release
-1.1 compares the two releases.
+run has built these commits yet. The two pending rows for the second
+run's electrical failures were removed ahead of the third release run,
+since sign-off fails a pending item that passes; nothing is pending. The
+table under Release 1.1 compares the two releases.
 
 In release 1.0.1 the top is built against the lanes' views with their wires.
 Its tree starts behind three delay buffers, so that the lanes, fed from the
