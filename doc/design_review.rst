@@ -154,4 +154,4 @@ not yet run is still open.
      - The change is not only functional: the top loses about 3,300 flip-flops, so its floorplan, clock tree, scan chains and layouts change, and the slack of the synthesis alone leaves out the top's wires.
      - minor
      - The plan says that release 1.1 rebuilds the top from synthesis and judges its timing with wires.
-     - release 1.1's first run, T18: the top rebuilt from synthesis, routed and signed off at both steppings with wires; every check passed but port skew (56.6 ps against 52 and 50 ps). Second run, T20: port skew passed (20.4 ps); every check passed but electrical (one pin at 0.32 ns against 0.32 ns), and the own flat timing check failed by 0.2 ps of hold; the top is not signed off yet
+     - release 1.1's first run, T18: the top rebuilt from synthesis, routed and signed off at both steppings with wires; every check passed but port skew (56.6 ps against 52 and 50 ps). Second run, T20: port skew passed (20.4 ps); every check passed but electrical (one pin at 0.32 ns against 0.32 ns), and the own flat timing check failed by 0.2 ps of hold. Third run, T24 (commit 67c8b01, with the routed ECO's three changes): SIGNOFF PASS for the lane and the top at both steppings and every own check passed (setup +16.2 and +8.7 ps, hold +8.6 ps, flat setup +16.2 and +5.2 ps, flat hold +7.3 ps, shift +1.5 ps); release 1.1 is signed off

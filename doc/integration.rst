@@ -203,12 +203,14 @@ odd number of flops inverts the pattern.
      - the ring chain
      - ``ring_clk``
 
-Each lane chain holds 1,113 flops, each of the top's core chains 1,802 and
-the ring chain 103, so a full load of the core chains takes 1,802 shift
-cycles (18.0 us at 10 ns). The lengths are those of the final netlists of the
-run of release 1.0.1 (runs L9 and T16), as the stitching stage writes them to
+Each lane chain holds 1,113 flops, each of the top's core chains 973 or
+974 and the ring chain 103, so a full load of the core-clock chains takes
+1,113 shift cycles (11.1 us at 10 ns), set by the lanes' chains. The
+lengths are those of the final netlists of the run of release 1.1 (runs
+L12 and T24), as the stitching stage writes them to
 build/LEVEL/reports/scan_chains.txt, and the scan shift check runs a pattern
-through every chain of the final netlists at both steppings.
+through every chain of the final netlists at both steppings. In release
+1.0.1 the top's core chains held 1,802 flops each.
 
 Power
 -----
@@ -219,12 +221,12 @@ M9 or bumps to those straps. Inside, M7 straps at an 8.64 um pitch reach
 every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
 
 The static IR drop, with each SRAM at 4 mW and each lane at the power of
-its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.95% on
-VSS at the top (run T16) and 0.52% and 0.47% inside a lane (run L9), within
-the shares of 2% and 1%. Their sum, 1.44% and 1.42%, bounds each rail's
-drop from the block's straps to any cell. The whole block takes 310.9 mW on
-the workload at TT and 1,040 ps, 317.0 mW at 1,000 ps (runs T16 and
-T16-ECO).
+its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.96% on
+VSS at the top (run T24) and 0.52% and 0.47% inside a lane (run L12), within
+the shares of 2% and 1%. Their sum, 1.44% and 1.43%, bounds each rail's
+drop from the block's straps to any cell. The whole block takes 303.8 mW on
+the workload at TT and 1,040 ps, 309.7 mW at 1,000 ps (runs T24 and
+T24-ECO).
 
 Caveats
 -------
@@ -238,15 +240,24 @@ Caveats
 What was run and what was not
 -----------------------------
 
-The figures here come from the run of release 1.0.1, ``make signoff`` from
-a clean checkout of commit b4a15e0 (runs L9, L9-ECO, T16 and T16-ECO in the
-run records), whose layouts and figures are those of release 1.0 (commit
-07c63c2). Both levels give SIGNOFF PASS at 1,040 ps and at 1,000 ps. The
-lane's ECO changed no cell, and its frozen-layout check compares the ECO's
-database with the first stepping's DEF. Flat timing across both levels
-passes in both modes at both steppings, and scan shift passes through all
-21 chains at both steppings. The hand-off views of both steppings were
-built by make in the same clone after the run.
+The figures here come from the run of release 1.1, ``make signoff`` from
+a clean checkout of commit 67c8b01 (runs L12, L12-ECO, T24 and T24-ECO in
+the run records). Both levels give SIGNOFF PASS at 1,040 ps and at 1,000
+ps. The lane is release 1.0.1's; its ECO changed no cell, and its
+frozen-layout check compares the ECO's database with the first stepping's
+DEF. Flat timing across both levels passes in both modes at both
+steppings, and scan shift passes through all 21 chains at both
+steppings. The hand-off views of both steppings were built by make in the
+same clone after the run.
+
+The lanes' timing views carry the lane's clock tree at its late delay.
+Timed against them, the top's paths into a lane read 26 to 32 ps better
+at SS than flat timing, and its hold on paths out of a lane about 33 ps
+better at FF (run records, release 1.1 and T23-P). The top's own views
+are written the same way, so an integrator who times against them can
+expect the same kind of optimism at the top's ports; it was not measured
+there. Timing the block flat, as the project's flat timing check does,
+avoids it.
 
 Not run: timing with an SRAM model other than the kit's typical one; DRC on
 the windows that the deck leaves out by default (it ran on 151 of the top's

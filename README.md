@@ -10,104 +10,97 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes at 1,040 ps, run T20 (release 1.1, second run, not signed off)](runs/hru_final.png)
+![routed top with its four lanes at 1,040 ps, run T24 (release 1.1)](runs/hru_final.png)
 
-Release 1.0.1 is the build of commit b4a15e0 by `make signoff` from a clean
-checkout with an empty build folder (runs L9 and T16, 252 minutes on 15
-cores). It signs off both steppings: `hru_lane`, `hru_lane_1000`, `hru` and
-`hru_1000` each give SIGNOFF PASS in that run, every own check passes, and
-`make signoff` ends with exit status 0. Release 1.0 (commit 07c63c2, runs
-L8 and T15) is the first stepping's release. It gave the same layouts and
-figures but left the second stepping OPEN, because the lane meets 1,000 ps
-with no change and the ECO's frozen-layout check would not compare the
-lane's database with itself. Release 1.0.1 starts that check from the first
-stepping's DEF, which the check reads as a separate layout. The release
-runs repeated the kept runs L7 and T14 exactly at the same thread count
-(the same netlists, views and layouts, the same stage logs where compared
-but one line of the top's placement log in release 1.0.1, the same sign-off
-figures), so the records of those runs describe how the design got here.
-The hand-off views of both levels at both steppings are built by
-`make handoff handoff-eco` (integration notes, Views).
+Release 1.1 is the build of commit 67c8b01 by `make signoff` from a clean
+checkout with an empty build folder (runs L12, L12-ECO, T24 and T24-ECO,
+211 minutes on 15 cores). It signs off both steppings: `hru_lane`,
+`hru_lane_1000`, `hru` and `hru_1000` each give SIGNOFF PASS in that run,
+every own check passes (20 of 20 steps), and `make signoff` ends with exit
+status 0 (runs/release-1.1-run3.txt). Release 1.1 rebuilds the top with a
+scaling pipeline four stages deep instead of eight, with the same function
+to the bit (specification, Scaling pipeline): the top's cell area is
+5,213.8 um2 against release 1.0.1's 6,839.4 um2 (24% less, goal at most
+6,150 um2), its die 68,816 um2 against 71,881 um2. The lane is release
+1.0.1's, byte for byte. Nothing is pending. The hand-off views of both
+levels at both steppings are built by `make handoff handoff-eco`
+(integration notes, Views).
 
-Release 1.1 rebuilds the top with a scaling pipeline four stages deep
-instead of eight, with the same function to the bit (specification, Scaling
-pipeline), and is not signed off yet. Its first run, `make signoff
-THREADS=8` from a clean checkout of commit 2d5ea80 (runs L10 and T18, 223
-minutes), failed the top at both steppings on port skew. Its second run,
-from a clean checkout of commit eabfdff (runs L11 and T20, 211 minutes),
-gave SIGNOFF PASS for `hru_lane` and `hru_lane_1000`, with the lane
-byte-identical to release 1.0.1's, and SIGNOFF FAIL for `hru` and
-`hru_1000` on one check, electrical: one pin at 0.32 ns against a slew
-limit of 0.32 ns (0.008 ps over in the flow). Port skew passed (20.4 ps),
-and every other check of the top passed at both steppings. The own flat
-timing check failed at both steppings by 0.2 ps, on a hold path from lane
-0's output register into the top, because the lanes' timing views carry
-only the late clock-to-output arc (runs/runs.rst, release 1.1's second
-run). Every other own check passed. The top's cell area is 5,213.0 um2
-against release 1.0.1's 6,839.4 um2 (24% less, goal at most 6,150 um2).
+Release 1.1 took three release runs. The first (commit 2d5ea80, runs L10
+and T18) failed the top on port skew (56.6 ps against 52 ps), which the
+tree stage then mended. The second (commit eabfdff, runs L11 and T20)
+failed the top on one pin at 0.32 ns against a slew limit of 0.32 ns, and
+the own flat timing check by 0.2 ps of hold on a path from lane 0's output
+register into the top, which the lanes' views hide because they carry
+only the late clock-to-output arc. Three changes to the routed ECO
+followed (commits eca53ba, 7ea5eff and 2473100: hold lists made at FF
+with one corner loaded, slow nets with far loads buffered among their
+loads, the lanes' arcs early-derated in the hold lists), each judged on
+T19-P's routed database (runs T21-P to T23-P), and the third run built
+them. Its top databases are byte-identical to T23-P's (runs/runs.rst).
 
-Commits after eabfdff change the routed ECO, which closes the top:
-its hold lists are made at FF with one corner loaded (eca53ba), a slow net
-with far loads is buffered among them (7ea5eff), and the lists count the
-lanes' late arcs with an early derate of 0.80 (2473100). Built from
-T19-P's routed database (runs T21-P, T22-P and T23-P), the first two pass
-sign-off's electrical, clocks and slack checks at both steppings, and
-T22-P's whole sign-off run at 1,040 ps failed only on the lane run and
-recorded figures that its checkout lacked, but flat timing still failed
-there by 0.6 ps. With the third (T23-P), flat timing passes at both
-steppings (hold +7.3 ps, shift hold +1.5 ps) and sign-off's electrical,
-clocks and slack checks pass at both (setup +16.2 and +8.7 ps, hold +8.6
-ps); its worst slew is a clock net 2.4 ps under the limit. No release
-run has built these commits yet. The two pending rows for the second
-run's electrical failures were removed ahead of the third release run,
-since sign-off fails a pending item that passes; nothing is pending. The
-table under Release 1.1 compares the two releases.
+Release 1.0.1 (commit b4a15e0, runs L9 and T16, 252 minutes) is the
+previous release and stays buildable from its commit. It signs off both
+steppings with the eight-stage scaling pipeline. Release 1.0 (commit
+07c63c2, runs L8 and T15) is the first stepping's release. It gave the
+same layouts and figures but left the second stepping OPEN, because the
+lane meets 1,000 ps with no change and the ECO's frozen-layout check would
+not compare the lane's database with itself. Release 1.0.1 starts that
+check from the first stepping's DEF, which the check reads as a separate
+layout. The release runs of 1.0 and 1.0.1 repeated the kept runs L7 and
+T14 exactly at the same thread count, so the records of those runs
+describe how that design got there.
 
-In release 1.0.1 the top is built against the lanes' views with their wires.
+In release 1.1 the top is built against the lanes' views with their wires.
 Its tree starts behind three delay buffers, so that the lanes, fed from the
-tree's root, are clocked with the top's registers (445.7 ps at the top,
-440.9 to 457.8 ps in the lanes). It routes with no overflow and no routing
-violation; a routed ECO then buffers 17 slow nets with 58 buffers and delays
-16 inputs short of hold, and 82 Vt swaps close it at 1,040 ps. Sign-off at
-1,040 ps passes every check (setup +20.9 ps, hold +11.2 ps in operation and
-+9.6 ps in shift, port skew 44.0 ps at FF against 52 ps, no pin over the
-slew limit). At 1,000 ps, after 5 more Vt swaps (0.01% of instances), every
-check passes (setup +7.7 ps), levels among them, since the lane's own 1,000
-ps run passes (setup +35.8 ps with no swap). Flat timing across both levels
-passes in both modes at both steppings (+28.7 ps setup and +2.3 ps shift
-hold at 1,040 ps). Nothing was pending at release 1.0.1. runs/runs.rst
-records every release run.
+tree's root, are clocked with the top's registers (flat timing's means:
+474.2 ps at the top, 460.5 to 484.3 ps in the lanes). It routes with no
+overflow and no routing violation. The routed ECO's lists hold 22 nets
+within 90% of the slew limit and 55 inputs within 10 ps of hold (14 of
+them the cross-lane unit's capture registers, which the lanes' arcs reach
+early); it buffers the signal nets, delays the inputs, and leaves the clock
+net `net4294` to the tree. 243 Vt swaps (0.61%) then close the top at
+1,040 ps. Sign-off at 1,040 ps passes every check (setup +16.2 ps, hold
++8.6 ps at FF in both modes, port skew 21.0 ps at FF against 52 ps, worst
+slew 317.6 ps against 320 ps on `net4294`). At 1,000 ps, after 133 more Vt
+swaps (0.33% of instances), every check passes (setup +8.7 ps), levels
+among them, since the lane's own 1,000 ps run passes (setup +35.8 ps with
+no swap). Flat timing across both levels passes in both modes at both
+steppings (setup +16.2 ps at 1,040 ps and +5.2 ps at 1,000 ps, hold +7.3
+ps, shift hold +1.5 ps). In release 1.0.1 the same flow closed the
+eight-stage top with 82 swaps (setup +20.9 ps, hold +11.2 ps, flat setup
++28.7 ps). runs/runs.rst records every release run.
 
 ## Targets and results
 
 Figures are at SS with 5% derates and 30 ps of setup uncertainty, from
-`signoff run --record` in release 1.0.1's run (commit b4a15e0, runs/signoff.csv)
+`signoff run --record` in release 1.1's run (commit 67c8b01, runs/signoff.csv)
 on the routed databases (with parasitics that it extracts itself) unless the
 row says otherwise. Paths through the SRAMs rest on their typical-only model
 and are estimates. Each run is recorded in runs/runs.rst with the commit it
-was built from. L9, L9-ECO, T16 and T16-ECO are release 1.0.1's levels
-and steppings; their figures equal those of release 1.0 (L8, T15) and of
-L7 and T14.
+was built from. L12, L12-ECO, T24 and T24-ECO are release 1.1's levels
+and steppings; the lane's figures equal those of release 1.0.1 (L9), whose
+top figures are in the table under Release 1.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L9 and T16 sign-off |
-| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +20.9 ps, hold +11.2 ps in operation and +10.0 ps at the registers, +9.6 ps at scan_out[20], in shift (FF); flat across both levels: setup +28.7 ps, hold +4.8 ps in operation, +2.3 ps in shift | L9, T16 |
-| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +7.7 ps with 5 swaps after the routed ECO's 74 cells and the closing stage's 82 swaps (0.01% by the sign-off goal); flat: setup +6.7 ps, hold +4.8 ps, shift hold +2.3 ps | L9-ECO, T16-ECO |
-| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.05% (0.06% after the ECO); 0.02% over all levels at both steppings | L9, T16 |
-| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 50.6% (own check, within 3 points) | L9, T16 |
-| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 253.260 um (71,881 um2, 1.12:1) | L9, T16 |
-| channels between lanes | at most 12 um | 1.728 um, no rows | T16 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L9, T16 |
-| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.95% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.42% | L9, T16 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (151 of the top's 754), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L9, T16 |
-| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 43,323 synthesized and 47,878 placed; 160,022 over all levels | L9, T16 |
-| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L9, T16 |
-| power on the workload, TT | - | top 310.9 mW with the lanes at 66.1 mW each (317.0 mW at 1,000 ps) | T16, T16-ECO |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci`, L9 and T16 sign-off |
-| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci`, L9 and T16 sign-off |
-| ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, sign-off goal, frozen check from the first stepping's DEF); top 5 of 47,886 (0.01%, sign-off goal) after the first stepping's routed ECO (58 buffers, 16 delay cells) and 82 closing swaps (0.17%) | L9-ECO, T16-ECO |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the lane and the top at 1,040 ps and at 1,000 ps (release 1.0.1; release 1.0 was OPEN at 1,000 ps on tool items) | L9, L9-ECO, T16, T16-ECO |
+| throughput, back-to-back 14,336-element vectors | at most 1,912 cycles a vector | 1,859 (`bench_vector_cycles`) | bench workload, L12 and T24 sign-off |
+| core clock, first stepping | 1,040 ps at SS with 5% OCV, setup and hold at every corner | lane: setup +57.8 ps, hold +18.1 ps in operation and +10.2 ps in shift; top: setup +16.2 ps, hold +8.6 ps in operation and in shift (FF, `dist_data[39]_reg/D`); flat across both levels: setup +16.2 ps, hold +7.3 ps in operation, +1.5 ps in shift | L12, T24 |
+| core clock, second stepping | 1,000 ps by ECO, at most 4% of instances touched | lane: setup +35.8 ps with no swap (0 of 28,044); top: setup +8.7 ps with 133 swaps after the routed ECO and the closing stage's 243 swaps (0.33% by the sign-off goal); flat: setup +5.2 ps, hold +7.3 ps, shift hold +1.5 ps | L12-ECO, T24-ECO |
+| SLVT share | at most 28% at the base, 32% after the ECO | lane 0.0%; top 0.37% (0.55% after the ECO); 0.10% over all levels (0.15% after the ECO) | L12, T24, T24-ECO |
+| utilization of the final database | lane 54%, top 52% | lane 54.6%, top 49.7% (own check, within 3 points) | L12, T24 |
+| outlines | rectangles, top about 1.2:1; die-area goals at most 13,700 and 72,600 um2 | lane 62.208 x 218.700 um (13,605 um2), top 283.824 x 242.460 um (68,816 um2, 1.17:1) | L12, T24 |
+| channels between lanes | at most 12 um | 1.728 um, no rows | T24 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified, held by sign-off's routing check | L12, T24 |
+| static IR drop | 3% a rail, shared 1% lane and 2% top | lane VDD 0.52%, VSS 0.47%; top VDD 0.92%, VSS 0.96% with each lane at its own 66.1 mW (0.94% and 0.97% at 1,000 ps, lanes at 67.4 mW); worst total (lane's worst plus top's worst) VDD 1.44%, VSS 1.43% | L12, T24 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; the deck runs on its default share of windows (145 of the top's 725), markers in rules that stock blocks break too are not judged, and LVS traces metal to the cells' pins with no device extraction | L12, T24 |
+| cells | lane about 24,000, top about 16,000, about 112,000 placed in all | lane 26,322 synthesized and 28,036 placed; top 34,872 synthesized and 40,019 placed; 152,163 over all levels | L12, T24 |
+| SRAMs | 36 | 36 (8 a lane, 4 at the top) | L12, T24 |
+| power on the workload, TT | - | whole block 303.8 mW with the lanes at 66.1 mW each (309.7 mW at 1,000 ps); the top's own cells 12.5 mW | T24, T24-ECO |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%, lane 100% and 100% | `make ci`, L12 and T24 sign-off |
+| mutants | 85% of 30 and 70% of 20 in control | 28 of 30 and 19 of 20 at each level | `make ci`, L12 and T24 sign-off |
+| ECO instances touched | at most 4% a level over all rounds | lane 0 of 28,044 (0.00%, sign-off goal, frozen check from the first stepping's DEF); top 133 of 40,019 (0.33%, sign-off goal) after the first stepping's routed ECO and 243 closing swaps (0.61%) | L12-ECO, T24-ECO |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the lane and the top at 1,040 ps and at 1,000 ps (release 1.1; release 1.0.1 likewise; release 1.0 was OPEN at 1,000 ps on tool items) | L12, L12-ECO, T24, T24-ECO |
 
 In release 1.0.1 the top is 2.7 times the planned cell count of its own
 logic. In a synthesis of each unit alone the eight scaling elements, each a
@@ -117,51 +110,64 @@ FIFO to about 5,300. The design was neither padded nor cut to meet the
 estimate, and the north band is 31.9 um deep instead of about 12 um as a
 result. Release 1.1 reworks the scaling pipeline for this reason, with the
 function unchanged: its top synthesizes to 34,872 cells (2.2 times the
-plan), and in run T18 the band is 21.1 um deep and the outline 283.824 x
-242.460 um (1.17:1).
+plan), and in release 1.1 (run T24, as in T18) the band is 21.1 um deep
+and the outline 283.824 x 242.460 um (1.17:1).
 
 ## Release 1.1
 
 Release 1.0.1's figures are from its release run (commit b4a15e0, runs
-L9, T16 and T16-ECO), release 1.1's from its second run (commit eabfdff,
-runs L11, T20 and T20-ECO), which failed the top's electrical check at
-both steppings and the own flat timing check. Both are from `signoff run
+L9, T16 and T16-ECO), release 1.1's from its release run, the third
+(commit 67c8b01, runs L12, T24 and T24-ECO). Both are from `signoff run
 --record` unless the row names an own check. The lane is the same in both.
 The first run (commit 2d5ea80, runs T18 and T18-ECO) gave the same
 synthesis and outline, 39,733 placed cells and 5,193.0 um2, and failed on
-port skew (runs/release-1.1-run1.txt).
+port skew (runs/release-1.1-run1.txt); the second (commit eabfdff, runs
+T20 and T20-ECO) failed on one slew pin and on flat timing
+(runs/release-1.1-run2.txt).
 
-| figure | release 1.0.1 | release 1.1, second run |
+| figure | release 1.0.1 | release 1.1 |
 |---|---|---|
-| top, synthesized cells | 43,323 (T16) | 34,872 (T20) |
-| top, synthesized flip-flops | 7,317 (T16) | 4,002 (T20) |
-| top, placed cells | 47,878 (T16) | 40,005 (T20) |
-| top, cell area (goal at most 6,150 um2) | 6,839.4 um2 (T16) | 5,213.0 um2 (T20) |
-| die area, outline, aspect ratio | 71,881 um2, 283.824 x 253.260 um, 1.12:1 (T16) | 68,816 um2, 283.824 x 242.460 um, 1.17:1 (T20) |
-| utilization (own check) | 50.6% (T16) | 49.7% (T20) |
-| power on the workload at TT, whole block | 310.9 mW, 317.0 mW at 1,000 ps (T16, T16-ECO) | 303.8 mW, 309.7 mW at 1,000 ps (T20, T20-ECO) |
-| power of the top's own cells (clock, sequential, combinational) | 19.5 mW (7.6, 9.5, 2.4) (T16) | 12.5 mW (5.2, 5.1, 2.2) (T20) |
-| worst setup at 1,040 ps | +20.9 ps (T16) | +5.5 ps (T20) |
-| worst hold at 1,040 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16) | +6.8 ps, +0.3 ps (T20) |
-| worst setup at 1,000 ps | +7.7 ps (T16-ECO) | +8.5 ps (T20-ECO) |
-| worst hold at 1,000 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16-ECO) | +6.0 ps, +0.3 ps (T20-ECO) |
-| flat timing at 1,040 ps, setup, hold, shift hold (own check) | +28.7 ps, +4.8 ps, +2.3 ps (T16) | +5.5 ps, -0.2 ps (fails), shift not run (T20) |
-| port skew at SS (at most 52 ps, 50 ps at 1,000 ps) | 44.0 ps (T16) | 20.4 ps (T20, T20-ECO) |
-| worst slew at SS (at most 0.32 ns) | 0.279 ns (T16) | 0.32 ns, 1 pin over, fails (T20, T20-ECO) |
-| ECO instances touched at 1,000 ps | 5 of 47,886, 0.01% (T16-ECO) | 140 of 40,005, 0.35% (T20-ECO) |
-| IR total, lane's worst plus top's worst, VDD and VSS | 1.44%, 1.42% (L9, T16) | 1.44%, 1.43% (L11, T20) |
-| sign-off | PASS at all four configurations | lane PASS at both steppings, top FAIL at both on electrical |
+| top, synthesized cells | 43,323 (T16) | 34,872 (T24) |
+| top, synthesized flip-flops | 7,317 (T16) | 4,002 (T24) |
+| top, placed cells | 47,878 (T16) | 40,019 (T24) |
+| top, cell area (goal at most 6,150 um2) | 6,839.4 um2 (T16) | 5,213.8 um2 (T24) |
+| die area, outline, aspect ratio | 71,881 um2, 283.824 x 253.260 um, 1.12:1 (T16) | 68,816 um2, 283.824 x 242.460 um, 1.17:1 (T24) |
+| utilization (own check) | 50.6% (T16) | 49.7% (T24) |
+| power on the workload at TT, whole block | 310.9 mW, 317.0 mW at 1,000 ps (T16, T16-ECO) | 303.8 mW, 309.7 mW at 1,000 ps (T24, T24-ECO) |
+| power of the top's own cells (clock, sequential, combinational) | 19.5 mW (7.6, 9.5, 2.4) (T16) | 12.5 mW (5.2, 5.1, 2.2) (T24) |
+| worst setup at 1,040 ps | +20.9 ps (T16) | +16.2 ps (T24) |
+| worst hold at 1,040 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16) | +8.6 ps, +8.6 ps (T24) |
+| worst setup at 1,000 ps | +7.7 ps (T16-ECO) | +8.7 ps (T24-ECO) |
+| worst hold at 1,000 ps, operation and shift (FF) | +11.2 ps, +9.6 ps (T16-ECO) | +8.6 ps, +8.6 ps (T24-ECO) |
+| flat timing at 1,040 ps, setup, hold, shift hold (own check) | +28.7 ps, +4.8 ps, +2.3 ps (T16) | +16.2 ps, +7.3 ps, +1.5 ps (T24) |
+| flat timing at 1,000 ps, setup (own check) | +6.7 ps (T16-ECO) | +5.2 ps (T24-ECO) |
+| port skew at FF (at most 52 ps, 50 ps at 1,000 ps) | 44.0 ps (T16) | 21.0 ps (T24, T24-ECO) |
+| worst slew at SS (at most 0.32 ns) | 0.279 ns (T16) | 0.3176 ns, a clock net (T24, T24-ECO) |
+| ECO instances touched at 1,000 ps | 5 of 47,886, 0.01% (T16-ECO) | 133 of 40,019, 0.33% (T24-ECO) |
+| IR total, lane's worst plus top's worst, VDD and VSS | 1.44%, 1.42% (L9, T16) | 1.44%, 1.43% (L12, T24) |
+| sign-off | PASS at all four configurations | PASS at all four configurations |
 
-The hold in shift mode at FF is thin in T18 and T20 (+0.4 and +0.3 ps),
-from `scan_in[16]` to the first register of its chain. The routed ECO's
-hold list had timed it at +21.3 ps, since with both corners loaded its
-port budgets started from a register 21.9 ps after the mean clock arrival
-at FF; commit eca53ba makes the lists with the fast corner alone (run
-T21-P: +6.2 ps). The power of the top's own cells is sign-off's clock,
-sequential and combinational groups; the rest of the block's power is the
-lanes and SRAMs. runs/signoff.csv still holds release 1.0.1's recorded
-figures: the second run wrote release 1.1's there in its clone, but they
-come from a run that did not sign off, so they are not committed.
+The top's own cells are sign-off's clock, sequential and combinational
+groups; the rest of the block's power is the lanes and SRAMs.
+runs/signoff.csv holds release 1.1's recorded figures, written by the
+release run's `--record` in its clone; release 1.0.1's stand in the
+commit that named it.
+
+Two weaknesses of release 1.1 are known and not mended:
+
+* The worst slew is 2.4 ps under the limit, on the clock net `net4294`:
+  the tree's repair put a repeater 180 um from the eleven leaf buffers
+  that it drives (226 ps estimated at the tree stage, 262 ps at global
+  route, 317.6 ps routed). The routed ECO leaves clock nets to the tree.
+* The lanes' timing views carry the lane's clock tree at its late delay,
+  in the clock-to-output and setup arcs measured so far. Against them,
+  the top's paths into a lane read 26 to 32 ps better at SS than flat
+  timing reads them (`u_lane3/dist_k[3]`: +30.9 ps in sign-off at 1,000
+  ps, +5.2 ps flat; `u_lane3/dist_valid`: +39.7 and +7.7 ps), and paths
+  out of a lane read hold about 33 ps better (runs/runs.rst, release
+  1.1 and T23-P). The routed ECO counts the second with an early derate of 0.80
+  on the lanes' arcs; the first is covered only by the flat timing
+  check, which passes with +5.2 ps at 1,000 ps.
 
 ## RTL freeze
 
@@ -190,8 +196,8 @@ top), and `make ci` passes (16 steps).
 | item | result | run |
 |---|---|---|
 | throughput, back-to-back 14,336-element vectors | 1,859 cycles a vector (limit 1,912) | bench workload |
-| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage`, and the L9 and T16 sign-off runs |
-| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants`, and the L9 and T16 sign-off runs |
+| line and branch coverage | top 99.8% and 99.5%, lane 100% and 100% | `signoff run --only coverage`, and the L12 and T24 sign-off runs |
+| mutants | 28 of 30 and 19 of 20 control caught at each level | `signoff run --only mutants`, and the L12 and T24 sign-off runs |
 | gate-level bench, synthesized and final lane netlist | 24 of 24 | lane sign-off run, L4 |
 
 Surviving mutants, each with the reason no test reaches it:
@@ -214,20 +220,20 @@ Lines not covered: the `test_mode` arm of `hru_reset_sync` (test only) and the
 own, each with a test under tests/checks that shows it failing on a bad
 input. The tests run in CI, except flat timing's, which needs both levels'
 final netlists and runs in `make signoff`. Every figure below but those
-of the scaling and STATUS checks comes from the run of release 1.0.1,
-`make signoff` from a clean checkout of commit b4a15e0. Release 1.1's
+of the scaling and STATUS checks comes from the run of release 1.1,
+`make signoff` from a clean checkout of commit 67c8b01. Release 1.1's
 first run passed every own check too; its second run passed every one but
 flat timing, which failed at both steppings with -0.2 ps of hold from lane
-0's output register into the top, and did not reach shift mode
-(runs/runs.rst).
+0's output register into the top (runs/runs.rst). Release 1.0.1's run
+passed every one (runs L9 and T16).
 
 | check | script | lane | top |
 |---|---|---|---|
-| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L9, simulation 128 s) | passes, 21 chains: 16 through the lanes, 4 core chains of 1,802 flops and the ring chain of 103 (T16 and T16-ECO, simulation 1,128 s and 1,122 s) |
-| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L9) | passes (T16) |
-| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L9, L9-ECO) | passes, 0.05% at the top and 0.02% over all levels at 1,040 ps, 0.06% and 0.02% at 1,000 ps (T16, T16-ECO) |
-| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L9) | passes, 50.6% (T16) |
-| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T16 with L9 at 1,040 ps: func setup +28.7 ps, hold +4.8 ps, shift hold +2.3 ps, global hold path setup +106.4 ps and hold +315.5 ps, clock arrival means 445.7 ps at the top and 440.9 to 457.8 ps in the lanes; passes on T16-ECO with L9-ECO at 1,000 ps: func +6.7 ps and +4.8 ps, shift hold +2.3 ps. Its bad-input test passes, and it fails when it finds no global hold path |
+| scan shift through every chain of the final netlists (Icarus) | scripts/checks/scan_shift.py | passes, 4 chains of 1,113 flops (L12, simulation 88 s) | passes, 21 chains: 16 through the lanes, 4 core chains of 973 or 974 flops and the ring chain of 103 (T24 and T24-ECO, simulation 842 s and 822 s) |
+| four-state simulation, no control output unknown after reset (Icarus) | scripts/checks/four_state_reset.py | passes (L12) | passes (T24) |
+| SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L12, L12-ECO) | passes, 0.37% at the top and 0.10% over all levels at 1,040 ps, 0.55% and 0.15% at 1,000 ps (T24, T24-ECO) |
+| utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L12) | passes, 49.7% (T24) |
+| flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T24 with L12 at 1,040 ps: func setup +16.2 ps, hold +7.3 ps, shift hold +1.5 ps, global hold path setup +246.7 ps and hold +196.7 ps at the worst lanes, clock arrival means 474.2 ps at the top and 460.5 to 484.3 ps in the lanes; passes on T24-ECO with L12-ECO at 1,000 ps: func +5.2 ps and +7.3 ps, shift hold +1.5 ps. Its bad-input test passes, and it fails when it finds no global hold path |
 | the scaling element against release 1.0.1's, bit for bit: every 23-bit sum with each of the 8 factors, and 4,096 sums with all 512 offsets (Verilator) | tests/checks/scale_equiv.sh | - | passes on the RTL after release 1.0.1: 83,886,080 cases, 0 mismatches, in `make ci`; its bad-input test (rounding half up) fails it with 1,655 mismatches |
 | STATUS bit 3 ("a vector is in the unit") every core cycle of the top RTL, from two cycles after a vector's first beat until its last tile, and clear once the unit is empty, with ring reads of STATUS as a cross-check (Verilator) | tests/checks/status_busy.sh | - | passes: 63 vectors (the smallest and largest, 13 back to back, 48 with output stalls, input gaps or both), 108,281 cycles checked, 0 gaps, in `make ci`; its bad-input test (bit 3 forced clear for one cycle) fails it. A vector whose first beat is taken while a mask write to its slot is being made opens a cycle late; that case is not driven |
 
@@ -251,7 +257,7 @@ flat timing, which failed at both steppings with -0.2 ps of hold from lane
 | eco | the routed ECO (`route_fix.tcl`: slew buffers and hold delay cells, with an incremental route) and the Vt-swap script (`timing_swap.tcl`) that close the top at 1,040 ps, and the latter again for the second stepping on each level's final database |
 | flow | the Tcl flow: setup, floorplan, power grid, placement and clock tree per level; routing and the final stage shared |
 | scripts | scan replacement and stitching, abstract views, the own checks, CI and sign-off drivers |
-| signoff | sign-off configurations of both steppings with their shared parts, the locked limits and the pending list |
+| signoff | sign-off configurations of both steppings with their shared parts and the locked limits (a pending list, signoff/pending, only while an item is pending; none at release 1.1) |
 | runs | run records, the sign-off figures (runs/signoff.csv, written by `signoff run --record`) and layout pictures |
 
 ## Tools
@@ -272,7 +278,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make lane-eco`, `make top-eco` | the second stepping: the ECO script `eco/timing_swap.tcl` on each level's signed-off database at 1,000 ps, with its own database, GDS and views |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels at each stepping under build/handoff: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, checksums |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
-| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 252 minutes on 15 cores at `THREADS=8` (release 1.0.1; 223 and 211 minutes for release 1.1's first and second runs), outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 211 minutes on 15 cores at `THREADS=8` (release 1.1's run; its first and second runs took 223 and 211 minutes, release 1.0.1's 252), outside CI |
 
 Runs pin their thread count with `THREADS` (default 4; the release runs use
 8, as did L7 and T14, which they repeated). A stage is rebuilt
