@@ -190,13 +190,13 @@ build/%/3_place.png: build/%/3_place.odb $(call source_stamps,scripts/flow/save_
 LANE_VIEW_SOURCE ?= 6_final.odb
 LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
 
-build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib &: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=slow $(call run_stage,hru_lane,views_slow,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/hru_lane_typical.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=typical $(call run_stage,hru_lane,views_typical,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/hru_lane_fast.lib: build/hru_lane/$(LANE_VIEW_SOURCE) $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) ABSTRACT_CORNER=fast $(call run_stage,hru_lane,views_fast,scripts/flow/write_abstract.tcl)
 
 build/hru/1_scan.odb: $(LANE_VIEWS)
@@ -234,13 +234,13 @@ build/hru/eco/7_eco.odb: build/hru/close/6_final.odb $(call ECO_DEPS,hru) build/
 
 build/%/eco/7_eco.def build/%/eco/7_eco.v build/%/eco/7_eco.spef: build/%/eco/7_eco.odb ;
 
-build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_clock.txt build/hru_lane/eco/hru_lane_slow.lib &: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/eco/hru_lane.lef build/hru_lane/eco/hru_lane_clock.txt build/hru_lane/eco/hru_lane_slow.lib &: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=slow $(call run_stage,hru_lane,eco_views_slow,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/eco/hru_lane_typical.lib: build/hru_lane/eco/7_eco.odb $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/eco/hru_lane_typical.lib: build/hru_lane/eco/7_eco.odb $(TT_LIBS) $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=typical $(call run_stage,hru_lane,eco_views_typical,scripts/flow/write_abstract.tcl)
 
-build/hru_lane/eco/hru_lane_fast.lib: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
+build/hru_lane/eco/hru_lane_fast.lib: build/hru_lane/eco/7_eco.odb $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru_lane.func.sdc constraints/hru_lane.common.sdc)
 	ABSTRACT_SOURCE=eco/7_eco.odb ABSTRACT_CORNER=fast $(call run_stage,hru_lane,eco_views_fast,scripts/flow/write_abstract.tcl)
 
 build/hru/eco/7_eco.gds: BLOCK_LEFS := build/hru_lane/eco/hru_lane.lef
@@ -279,7 +279,7 @@ top-eco: build/hru/eco/design_1000.json build/hru/eco/7_eco.gds build/hru/eco/7_
 # final netlist, extracted wires and one SDC a mode, with every number
 # resolved, and a list of their checksums. The top's views are written like the
 # lane's, one corner a session.
-TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl constraints/hru.func.sdc constraints/hru.common.sdc)
+TOP_VIEW_DEPS = $(call source_stamps,scripts/flow/write_abstract.tcl scripts/flow/view_arcs.py constraints/hru.func.sdc constraints/hru.common.sdc)
 
 build/hru/close/hru.lef build/hru/close/hru_clock.txt build/hru/close/hru_slow.lib &: build/hru/close/6_final.odb $(TOP_VIEW_DEPS)
 	ABSTRACT_SOURCE=close/6_final.odb ABSTRACT_CORNER=slow $(call run_stage,hru,views_slow,scripts/flow/write_abstract.tcl)
@@ -335,7 +335,7 @@ handoff: build/handoff/hru_lane/1040/SHA256SUMS build/handoff/hru/1040/SHA256SUM
 handoff-eco: build/handoff/hru_lane/1000/SHA256SUMS build/handoff/hru/1000/SHA256SUMS
 
 # targets
-.PHONY: handoff handoff-eco lane-eco top-eco flat-timing flat-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
+.PHONY: handoff handoff-eco lane-eco top-eco flat-timing flat-timing-eco clock-slew clock-slew-eco view-timing view-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
 
 lane-synth: build/hru_lane/1_synth.v
 top-synth: build/hru/1_synth.v
@@ -379,6 +379,25 @@ flat-timing-eco: build/hru/eco/7_eco.odb build/hru_lane/eco/7_eco.odb scripts/ch
 	    LANE_NETLIST=build/hru_lane/eco/7_eco.v LANE_SPEF=build/hru_lane/eco/7_eco.spef \
 	    sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
 	done
+
+# The top's clock nets at SS on the routed databases of both steppings, held
+# 5% under the slew limit of 320 ps.
+CLOCK_SLEW_LIMIT ?= 304
+clock-slew: build/hru/close/6_final.odb scripts/checks/clock_slew.tcl
+	LEVEL=hru CLOCK_SLEW_STAGE=close/6_final.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(OPENROAD) -exit -no_init scripts/checks/clock_slew.tcl
+
+clock-slew-eco: build/hru/eco/7_eco.odb scripts/checks/clock_slew.tcl
+	LEVEL=hru CLOCK_SLEW_STAGE=eco/7_eco.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(OPENROAD) -exit -no_init scripts/checks/clock_slew.tcl
+
+# each level's timing views against flat timing of the same netlists and
+# parasitics, at the lanes' pins and the top's ports
+view-timing: build/hru/close/hru_slow.lib build/hru/close/hru_fast.lib $(LANE_VIEWS) build/hru/close/6_final.odb build/hru_lane/6_final.odb scripts/checks/view_timing.py scripts/checks/view_timing.tcl
+	$(PYTHON) scripts/checks/view_timing.py --stepping 1040 --out build/view_timing --jobs 3
+
+view-timing-eco: build/hru/eco/hru_slow.lib build/hru/eco/hru_fast.lib build/hru_lane/eco/hru_lane_slow.lib build/hru_lane/eco/hru_lane_fast.lib build/hru/eco/7_eco.odb build/hru_lane/eco/7_eco.odb scripts/checks/view_timing.py scripts/checks/view_timing.tcl
+	$(PYTHON) scripts/checks/view_timing.py --stepping 1000 --out build/view_timing_eco --jobs 3
 
 # sign-off
 # Every level is built to GDS, the lane first, then signoff runs on each

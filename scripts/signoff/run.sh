@@ -6,7 +6,9 @@
 #   1. the lane to GDS and its views (and the top's synthesis beside it);
 #   2. the top to its closed database, beside the lane's ECO, the lane's two
 #      sign-off runs and the lane's own checks;
-#   3. the top's ECO, the top's two sign-off runs and the top's own checks.
+#   3. the top's ECO, the top's two sign-off runs and the top's own checks,
+#      the comparison of both levels' timing views with flat timing among
+#      them.
 # Layout stages run at a pinned thread count (THREADS, 8 by default), so
 # that they repeat exactly; each sign-off run has its own core count.
 set -uo pipefail
@@ -19,15 +21,27 @@ rm -f "$log_dir"/steps/*
 
 stamp() { date -u +%FT%TZ; }
 
+# an own check with a row of its name in signoff/pending
+pending() {
+  [[ -f signoff/pending ]] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
 # one step: a name and a command; its line goes to steps/NAME, a failure is
-# counted and the rest go on
+# counted and the rest go on. A failing own check with a pending row is
+# OPEN, and a passing one with a pending row fails, since its row must go.
 step() {
   local name=$1
   shift
   local start=$SECONDS line
   echo "$(stamp) start $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    line="PASS $name ($((SECONDS - start)) s)"
+    if pending "$name"; then
+      line="FAIL $name ($((SECONDS - start)) s, passes but has a row in signoff/pending)"
+    else
+      line="PASS $name ($((SECONDS - start)) s)"
+    fi
+  elif pending "$name"; then
+    line="OPEN $name ($((SECONDS - start)) s, pending, log: $log_dir/$name.log)"
   else
     line="FAIL $name ($((SECONDS - start)) s, log: $log_dir/$name.log)"
   fi
@@ -66,6 +80,10 @@ lane_checks() {
 top_checks() {
   step flat_timing make flat-timing
   step flat_timing_bad_input tests/checks/flat_timing_bad_input.sh
+  step view_timing make view-timing
+  step view_timing_bad_input tests/checks/view_timing_bad_input.sh
+  step clock_slew make clock-slew
+  step clock_slew_bad_input tests/checks/clock_slew_bad_input.sh
   step four_state_top python3 scripts/checks/four_state_reset.py --level hru \
     --netlist build/hru/close/6_final.v --lane-netlist build/hru_lane/6_final.v
   step slvt_share openroad -python -exit scripts/checks/slvt_share.py \
@@ -80,6 +98,8 @@ top_checks() {
 
 eco_checks() {
   step flat_timing_eco make flat-timing-eco
+  step view_timing_eco make view-timing-eco
+  step clock_slew_eco make clock-slew-eco
   step slvt_share_eco openroad -python -exit scripts/checks/slvt_share.py \
     --design build/hru/eco/7_eco.odb --lane build/hru_lane/eco/7_eco.odb --max-pct 32
   step scan_shift_top_eco python3 scripts/checks/scan_shift.py --level hru \
