@@ -53,7 +53,11 @@ reset_cts_config
 clock_tree_synthesis {*}$tree_args -clk_nets [list [$gated_net getName]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+# The repair's own wire limit comes from the M5 estimate (173 um), but the
+# router takes the clock nets partly on lower layers. A repeater 179 um from
+# its eleven leaf buffers read 226 ps of slew here and 318 ps routed against
+# the limit of 320 ps (run T24), so the wires are held to 120 um.
+repair_clock_nets -max_wire_length 120
 detailed_placement
 estimate_parasitics -placement
 
