@@ -37,12 +37,10 @@ if {[llength $masks] != 4 || [llength [macro_instances]] != 8} {
 
 # area
 # The top's own cells are grown for the clock tree, timing repair, hold
-# cells and the ring chain's delay chains, which come later. Run T9 reached
-# 6,700 um2 after its tree from 6,284 um2 of scan netlist, before its shift
-# stage and routed hold repair, and 1.13 allows for those. With 1.06 its
-# band was too shallow for the band's own logic, which then filled the
-# strip and overflowed there in global route (runs T8 and T9).
-set growth 1.13
+# cells and the ring chain's delay chains, which come later. In run T24 they
+# grew from 44.6% of the free area in the scan netlist to 49.7% in the
+# closed database, a factor of 1.115, and that factor sizes the band.
+set growth 1.115
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -61,14 +59,15 @@ set free_area [expr {$cell_area * $growth / $fraction}]
 # node and the reset synchronizers lie above the SRAMs, beside the west
 # pins. The band above the lanes then takes the depth that gives the free
 # area (core less lanes and SRAMs) its share at the target utilization,
-# and at least 12 um.
+# and at least 12 um. The depth is the nearest whole track period, since
+# one period moves the utilization by about three points.
 set strip_width 10.0
 set column_width [expr {ceil(($sram_width + $macro_halo + $strip_width) / 0.432) * 0.432}]
 set lanes_width [expr {4 * $lane_width + 3 * $lane_gap}]
 set core_width [expr {$column_width + $lanes_width}]
 set blocked_area [expr {4 * $lane_width * $lane_height + 4 * $sram_width * $sram_height}]
 set core_height [expr {max($lane_height + 12.0 + $macro_halo, ($free_area + $blocked_area) / $core_width)}]
-set core_height [expr {ceil($core_height / $track_period) * $track_period}]
+set core_height [expr {round($core_height / $track_period) * $track_period}]
 set width [expr {$core_width + 2 * $margin_x}]
 set height [expr {$core_height + $margin_south + $margin_north}]
 puts [format "outline %.3f x %.3f um (%.2f:1), band %.1f um, west column %.1f um" \
