@@ -34,7 +34,6 @@ proc hold_list_file {mode} {
 set hold_margin 10.0
 set slew_share 0.90
 set hold_cell HB1xp67_ASAP7_75t_R
-set lane_early_derate 0.80
 set slew_buffer BUFx4f_ASAP7_75t_L
 
 # The hold lists are made with the fast corner alone, as sign-off times
@@ -115,23 +114,6 @@ if {$step eq "hold_list"} {
     }
   }
   read_constraints $mode
-  # The lanes' timing views carry one clock-to-output arc a pin, the late
-  # one, at every corner. At FF the early path out of a lane is shorter:
-  # for lane 0's sum_data[1] the fast view gives 222.0 ps at its smallest
-  # load and the lane alone 199.2 ps early and 231.5 ps late at 10 fF, and
-  # flat timing of the closed top of run T22-P put the early path at 182.8
-  # ps from the lane's clock pin, where the views, early-derated, gave
-  # 216.2 ps. So the lists count the lanes' arcs with an early derate of
-  # 0.80 (0.95 for other cells), which brings that path to the early
-  # arrival that flat timing finds (run T20: its flat hold at -0.2 ps,
-  # +22.1 ps against the views).
-  set lanes [get_cells -quiet -filter "ref_name == hru_lane" *]
-  if {$level eq "hru"} {
-    if {[llength $lanes] != 4} {
-      error "[llength $lanes] lane instances at the top, not 4"
-    }
-    set_timing_derate -early -cell_delay $lane_early_derate $lanes
-  }
   if {$mode eq "shift"} {
     # each gate's test enable is driven high in shift mode, else the
     # opening above stood for nothing
