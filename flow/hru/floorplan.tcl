@@ -59,15 +59,17 @@ set free_area [expr {$cell_area * $growth / $fraction}]
 # node and the reset synchronizers lie above the SRAMs, beside the west
 # pins. The band above the lanes then takes the depth that gives the free
 # area (core less lanes and SRAMs) its share at the target utilization,
-# and at least 12 um. The depth is the nearest whole track period, since
-# one period moves the utilization by about three points.
+# and at least 12 um, rounded up to whole track periods. One period less
+# (18.9 um, 47.3% of the free area in the scan netlist) left no room in the strip
+# beside the SRAMs: global routing in the shift stage gave a net of 60 um
+# 138 fF of wire and slews up to 5.9 ns there (run T25).
 set strip_width 10.0
 set column_width [expr {ceil(($sram_width + $macro_halo + $strip_width) / 0.432) * 0.432}]
 set lanes_width [expr {4 * $lane_width + 3 * $lane_gap}]
 set core_width [expr {$column_width + $lanes_width}]
 set blocked_area [expr {4 * $lane_width * $lane_height + 4 * $sram_width * $sram_height}]
 set core_height [expr {max($lane_height + 12.0 + $macro_halo, ($free_area + $blocked_area) / $core_width)}]
-set core_height [expr {round($core_height / $track_period) * $track_period}]
+set core_height [expr {ceil($core_height / $track_period) * $track_period}]
 set width [expr {$core_width + 2 * $margin_x}]
 set height [expr {$core_height + $margin_south + $margin_north}]
 puts [format "outline %.3f x %.3f um (%.2f:1), band %.1f um, west column %.1f um" \
