@@ -30,6 +30,7 @@ STEPPINGS = {
         "LANE_FAST_LIB": "build/hru_lane/hru_lane_fast.lib",
         "TOP_SLOW_LIB": "build/hru/close/hru_slow.lib",
         "TOP_FAST_LIB": "build/hru/close/hru_fast.lib",
+        "CLK_PERIOD": "1040",
     },
     "1000": {
         "TOP_NETLIST": "build/hru/eco/7_eco.v",
@@ -40,6 +41,7 @@ STEPPINGS = {
         "LANE_FAST_LIB": "build/hru_lane/eco/hru_lane_fast.lib",
         "TOP_SLOW_LIB": "build/hru/eco/hru_slow.lib",
         "TOP_FAST_LIB": "build/hru/eco/hru_fast.lib",
+        "CLK_PERIOD": "1000",
     },
 }
 
@@ -180,7 +182,7 @@ def main():
         if name not in files:
             sys.exit(f"unknown file {name}")
         files[name] = path
-    missing = [path for path in files.values() if not os.path.exists(path)]
+    missing = [path for name, path in files.items() if name != "CLK_PERIOD" and not os.path.exists(path)]
     if missing:
         print(f"VIEW TIMING FAIL: missing {' '.join(missing)}")
         return 1

@@ -68,6 +68,13 @@ if {[llength $lane_hold_buffers]} {
 }
 set out [open $out_file w]
 
+# Clock reconvergence credit is taken at a path's end, and the slack of a
+# pin inside the design does not carry it: through a lane's input it once
+# read 59 ps more hold than the pin's worst path had, by the credit of
+# another path into the same register. The comparison leaves the credit out
+# in every session.
+sta::set_crpr_enabled 0
+
 # arrivals and slacks of both sides
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
