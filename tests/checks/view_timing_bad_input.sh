@@ -35,7 +35,7 @@ expect_failure() {
     echo "view timing passed $what"
     exit 1
   fi
-  cat "$work/$case.log" "$work/$case/summary.txt" 2> /dev/null | grep -q "$expected" || {
+  grep -qs "$expected" "$work/$case.log" "$work/$case/summary.txt" || {
     echo "view timing failed $what, but not with '$expected'"
     tail -n 20 "$work/$case.log"
     exit 1
