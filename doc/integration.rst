@@ -34,9 +34,9 @@ checksums (SHA256SUMS). None of them is kept in the repository.
        the pins
    * - ``hru_slow.lib``, ``hru_typical.lib``, ``hru_fast.lib``
      - timing at SS, TT and FF, each written in a session with one corner
-       loaded, from the final stage's extracted wires, and without the
-       input drivers (the clock port's driver would be counted into every
-       arc); the input pins' capacitance includes the wires behind them
+       loaded, from the final stage's extracted wires, without the input
+       drivers and output loads, with measured boundary arcs (Timing views
+       below); the input pins' capacitance includes the wires behind them
    * - ``hru_clock.txt``
      - the mean clock latency of the block's registers from its clock pin
        at SS, for balancing the chip's tree
@@ -53,14 +53,220 @@ and netlist already contain. The chip needs them only for flat timing.
 The lane's ``hru_lane_clock.txt`` is what the top's tree aims the lanes'
 clock pins by.
 
-A view leaves out the enable checks of the block's clock gates: the top's
-global hold, which reaches the lanes' read-side gates, is kept by a path
-delay in the top's constraints and judged in full only by flat timing.
+Timing views
+------------
+
+``write_timing_model`` gives each view its pins, their capacitance and the
+clock tree path arcs. It writes every arc without derates, takes the
+latest path for each clock-to-output arc and times the inputs from an
+ideal edge, so the boundary arcs are measured again on the same database
+and written in their place by scripts/flow/view_arcs.py:
+
+* The setup and hold times of an input carry the constraints' derates (5%
+  on cells and nets, 10% on the SRAMs): setup is that of the late data
+  against the early clock, hold that of the early data against the late
+  clock. A timer derates cell delays but not checks, so they are used as
+  written. The setup time at ``rst_n`` and ``ring_rst_n`` counts against
+  their one-period path delay, which ignores the clock's latency. The
+  checks of the lanes' clock-gate enables are among them, at the lanes'
+  ``hold`` pins.
+* An output has two clock-to-output arcs, the latest path and the earliest,
+  without derates, which the timer derates once as it does any cell's. The
+  two carry the SDF condition labels ``late`` and ``early``, because
+  OpenSTA keeps only one of two arcs that agree in pins, role and
+  conditions. Neither has a ``when`` condition, so both always apply.
+* Each arc is a table over the clock pin's transition (15, 30 and 60 ps)
+  and over the data pin's transition (10 to 320 ps) or the output's load
+  (1.44 to 92.16 fF).
+
+``make view-timing`` and ``make view-timing-eco`` compare each level's views
+with flat timing of the same netlists and parasitics, in normal operation
+at SS and FF, without clock reconvergence credit: at the lanes' pins the
+slack through the pin, with the top's netlist driving and loading them,
+and at the top's ports the required time of an input and the arrival of
+an output from the clock's edge at the port, with the drivers and loads
+of the budgets below. The table gives the views' slack less flat
+timing's at the kindest and at the harshest pin of each group; positive is
+optimistic. The scan ports carry no timing in normal operation and are left
+out. The figures are from release 1.2's databases (runs T26 and T26-ECO
+with L13 and L13-ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - check
+     - kindest pin, 1,040 ps
+     - harshest pin, 1,040 ps
+     - kindest pin, 1,000 ps
+     - harshest pin, 1,000 ps
+   * - ``hru_lane``
+     - ``dist_*``
+     - hold
+     - +2.5 ps (SS, ``u_lane2/dist_data[4]``)
+     - -3.9 ps (SS, ``u_lane3/dist_exp[4]``)
+     - +2.5 ps (SS, ``u_lane2/dist_data[4]``)
+     - -3.9 ps (SS, ``u_lane3/dist_exp[4]``)
+   * - ``hru_lane``
+     - ``dist_*``
+     - setup
+     - +4.8 ps (SS, ``u_lane1/dist_data[10]``)
+     - +1.3 ps (FF, ``u_lane2/dist_k[1]``)
+     - +4.8 ps (SS, ``u_lane1/dist_data[10]``)
+     - +1.3 ps (FF, ``u_lane2/dist_k[1]``)
+   * - ``hru_lane``
+     - ``hold``
+     - hold
+     - +7.0 ps (SS, ``u_lane2/hold``)
+     - +3.5 ps (FF, ``u_lane0/hold``)
+     - +7.0 ps (SS, ``u_lane2/hold``)
+     - +3.5 ps (FF, ``u_lane0/hold``)
+   * - ``hru_lane``
+     - ``hold``
+     - setup
+     - -4.6 ps (FF, ``u_lane0/hold``)
+     - -7.8 ps (SS, ``u_lane2/hold``)
+     - -4.6 ps (FF, ``u_lane0/hold``)
+     - -7.8 ps (SS, ``u_lane2/hold``)
+   * - ``hru_lane``
+     - ``rst``
+     - hold
+     - -1.8 ps (FF, ``u_lane2/rst``)
+     - -3.8 ps (SS, ``u_lane0/rst``)
+     - -1.8 ps (FF, ``u_lane2/rst``)
+     - -3.8 ps (SS, ``u_lane0/rst``)
+   * - ``hru_lane``
+     - ``rst``
+     - setup
+     - +4.6 ps (SS, ``u_lane3/rst``)
+     - +2.2 ps (FF, ``u_lane2/rst``)
+     - +4.6 ps (SS, ``u_lane3/rst``)
+     - +2.2 ps (FF, ``u_lane2/rst``)
+   * - ``hru_lane``
+     - ``sum_*``
+     - hold
+     - +5.1 ps (SS, ``u_lane0/sum_data[38]``)
+     - -10.1 ps (FF, ``u_lane3/sum_data[23]``)
+     - +5.1 ps (SS, ``u_lane0/sum_data[38]``)
+     - -10.1 ps (FF, ``u_lane3/sum_data[23]``)
+   * - ``hru_lane``
+     - ``sum_*``
+     - setup
+     - +14.3 ps (FF, ``u_lane3/sum_data[23]``)
+     - -4.7 ps (SS, ``u_lane1/sum_data[38]``)
+     - +14.3 ps (FF, ``u_lane3/sum_data[23]``)
+     - -4.7 ps (SS, ``u_lane1/sum_data[38]``)
+   * - ``hru``
+     - ``header``
+     - hold
+     - +12.4 ps (SS, ``in_hdr[13]``)
+     - +1.1 ps (FF, ``in_hdr[5]``)
+     - +12.4 ps (SS, ``in_hdr[13]``)
+     - +1.1 ps (FF, ``in_hdr[5]``)
+   * - ``hru``
+     - ``header``
+     - setup
+     - -0.2 ps (SS, ``in_hdr[5]``)
+     - -12.4 ps (SS, ``in_hdr[13]``)
+     - -0.2 ps (SS, ``in_hdr[5]``)
+     - -12.4 ps (SS, ``in_hdr[13]``)
+   * - ``hru``
+     - ``in_*``
+     - hold
+     - +6.1 ps (SS, ``in_last``)
+     - -0.0 ps (FF, ``in_data[14]``)
+     - +6.1 ps (SS, ``in_last``)
+     - -0.0 ps (FF, ``in_data[14]``)
+   * - ``hru``
+     - ``in_*``
+     - setup
+     - +1.1 ps (SS, ``in_valid``)
+     - -4.3 ps (FF, ``in_last``)
+     - +1.1 ps (SS, ``in_valid``)
+     - -4.3 ps (FF, ``in_last``)
+   * - ``hru``
+     - ``in_ready``
+     - hold
+     - +0.7 ps (SS, ``in_ready``)
+     - +0.2 ps (FF, ``in_ready``)
+     - +0.7 ps (SS, ``in_ready``)
+     - +0.2 ps (FF, ``in_ready``)
+   * - ``hru``
+     - ``in_ready``
+     - setup
+     - +0.3 ps (SS, ``in_ready``)
+     - +0.1 ps (FF, ``in_ready``)
+     - +0.3 ps (SS, ``in_ready``)
+     - +0.1 ps (FF, ``in_ready``)
+   * - ``hru``
+     - ``out_*``
+     - hold
+     - +0.8 ps (SS, ``out_data[32]``)
+     - -5.7 ps (FF, ``out_data[81]``)
+     - +0.8 ps (SS, ``out_data[32]``)
+     - -5.7 ps (FF, ``out_data[81]``)
+   * - ``hru``
+     - ``out_*``
+     - setup
+     - +7.4 ps (SS, ``out_data[81]``)
+     - +0.1 ps (FF, ``out_data[32]``)
+     - +7.4 ps (SS, ``out_data[81]``)
+     - +0.1 ps (FF, ``out_data[32]``)
+   * - ``hru``
+     - ``out_ready``
+     - hold
+     - +0.4 ps (SS, ``out_ready``)
+     - +0.2 ps (FF, ``out_ready``)
+     - +0.4 ps (SS, ``out_ready``)
+     - +0.2 ps (FF, ``out_ready``)
+   * - ``hru``
+     - ``out_ready``
+     - setup
+     - +1.1 ps (SS, ``out_ready``)
+     - +0.1 ps (FF, ``out_ready``)
+     - +1.1 ps (SS, ``out_ready``)
+     - +0.1 ps (FF, ``out_ready``)
+   * - ``hru``
+     - ``ring_*``
+     - hold
+     - +3.8 ps (SS, ``ring_out_valid``)
+     - -5.8 ps (FF, ``ring_out_data[8]``)
+     - +3.8 ps (SS, ``ring_out_valid``)
+     - -5.8 ps (FF, ``ring_out_data[8]``)
+   * - ``hru``
+     - ``ring_*``
+     - setup
+     - +6.6 ps (FF, ``ring_out_data[8]``)
+     - -2.9 ps (SS, ``ring_out_valid``)
+     - +6.6 ps (FF, ``ring_out_data[8]``)
+     - -2.9 ps (SS, ``ring_out_valid``)
+   * - ``hru``
+     - ``rst_n``
+     - setup
+     - +0.7 ps (SS, ``rst_n``)
+     - -0.3 ps (FF, ``rst_n``)
+     - +0.7 ps (SS, ``rst_n``)
+     - -0.3 ps (FF, ``rst_n``)
+
+Where the views are kinder than flat timing by more than 3 ps, an
+integrator who times the block by its views should add the kindest figure
+of the pin group as extra setup or hold uncertainty at those ports. The
+residue has two causes. A view lumps the wire behind a pin into the pin's
+capacitance, so the driver outside is slower into it than into the
+distributed wire: at each lane's clock pin this clocks the lane's
+registers about 4 ps late at SS, and at a data pin it slows the pin's
+transition, which makes setup harsher and hold kinder (``in_hdr[13]``, the
+lanes' ``hold`` pins). An output's table is taken with a lumped load at
+the pin, and the timer outside reads it at the effective capacitance of
+its own wire, which makes an output into a long wire kinder
+(``u_lane3/sum_data[23]``, 21.4 fF). The check stays open in
+signoff/pending with these figures.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 283.824 x 253.260 um with the origin at the
+The outline is a rectangle of 283.824 x 242.460 um with the origin at the
 south-west corner. The four lanes stand in a row along the south edge under
 a band of top logic along the north edge, and the four mask SRAMs stand in a
 column at the west edge.
@@ -86,7 +292,7 @@ column at the west edge.
        ``ring_out_data[0]`` to ``[15]``, ``scan_en``, ``test_mode``,
        ``scan_in[0]`` to ``[20]``, ``scan_out[0]`` to ``[20]``, from north
        to south
-     - 82 pins spread evenly from y = 251.3 um down to 175.8 um, above the
+     - 82 pins spread evenly from y = 240.5 um down to 175.8 um, above the
        SRAM column
    * - south, east
      - none
@@ -206,8 +412,8 @@ odd number of flops inverts the pattern.
 Each lane chain holds 1,113 flops, each of the top's core chains 973 or
 974 and the ring chain 103, so a full load of the core-clock chains takes
 1,113 shift cycles (11.1 us at 10 ns), set by the lanes' chains. The
-lengths are those of the final netlists of the run of release 1.1 (runs
-L12 and T24), as the stitching stage writes them to
+lengths are those of the final netlists of the run of release 1.2 (runs
+L13 and T26), as the stitching stage writes them to
 build/LEVEL/reports/scan_chains.txt, and the scan shift check runs a pattern
 through every chain of the final netlists at both steppings. In release
 1.0.1 the top's core chains held 1,802 flops each.
@@ -221,12 +427,11 @@ M9 or bumps to those straps. Inside, M7 straps at an 8.64 um pitch reach
 every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
 
 The static IR drop, with each SRAM at 4 mW and each lane at the power of
-its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.96% on
-VSS at the top (run T24) and 0.52% and 0.47% inside a lane (run L12), within
-the shares of 2% and 1%. Their sum, 1.44% and 1.43%, bounds each rail's
-drop from the block's straps to any cell. The whole block takes 303.8 mW on
-the workload at TT and 1,040 ps, 309.7 mW at 1,000 ps (runs T24 and
-T24-ECO).
+its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.96% on VSS at the top
+(run T26) and 0.52% and 0.47% inside a lane (run L13), within the shares of
+2% and 1%. Their sum, 1.44% and 1.43%, bounds each rail's drop from the block's
+straps to any cell. The whole block takes 303.9 mW on the workload at
+TT and 1,040 ps, 309.7 mW at 1,000 ps (runs T26 and T26-ECO).
 
 Caveats
 -------
@@ -240,27 +445,19 @@ Caveats
 What was run and what was not
 -----------------------------
 
-The figures here come from the run of release 1.1, ``make signoff`` from
-a clean checkout of commit 67c8b01 (runs L12, L12-ECO, T24 and T24-ECO in
+The figures here come from the run of release 1.2, ``make signoff`` from a
+clean checkout of commit ba6eee4 (runs L13, L13-ECO, T26 and T26-ECO in
 the run records). Both levels give SIGNOFF PASS at 1,040 ps and at 1,000
-ps. The lane is release 1.0.1's; its ECO changed no cell, and its
-frozen-layout check compares the ECO's database with the first stepping's
-DEF. Flat timing across both levels passes in both modes at both
-steppings, and scan shift passes through all 21 chains at both
-steppings. The hand-off views of both steppings were built by make in the
-same clone after the run.
-
-The lanes' timing views carry the lane's clock tree at its late delay.
-Timed against them, the top's paths into a lane read 26 to 32 ps better
-at SS than flat timing, and its hold on paths out of a lane about 33 ps
-better at FF (run records, release 1.1 and T23-P). The top's own views
-are written the same way, so an integrator who times against them can
-expect the same kind of optimism at the top's ports; it was not measured
-there. Timing the block flat, as the project's flat timing check does,
-avoids it.
+ps. The lane is release 1.1's, with the measured views; its ECO changed no
+cell, and its frozen-layout check compares the ECO's database with the
+first stepping's DEF. Flat timing across both levels passes in both modes
+at both steppings, scan shift passes through all 21 chains at both
+steppings, and the top's clock nets stay under 304 ps. The view comparison
+stays open at both steppings (Timing views). The hand-off views of both
+steppings were built by make in the same clone after the run.
 
 Not run: timing with an SRAM model other than the kit's typical one; DRC on
-the windows that the deck leaves out by default (it ran on 151 of the top's
-754); LVS with device extraction; dynamic IR drop; any test of the
+the windows that the deck leaves out by default (it ran on 145 of the top's
+725); LVS with device extraction; dynamic IR drop; any test of the
 block beside its neighbours or the matrix engine; ATPG or fault coverage
 of the scan chains, which are shifted, not tested for stuck-at faults.

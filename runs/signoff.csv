@@ -2,36 +2,36 @@ name,figure,value
 hru,bench_stream_end_ns,28568
 hru,bench_stream_start_ns,18925
 hru,bench_vector_cycles,1859
-hru,cell_area_um2,5213.79
+hru,cell_area_um2,5204.87
 hru,core_area_um2,67842.5
 hru,die_area_um2,68816
 hru,excepted_endpoints,4514
 hru,exceptions,15
-hru,hold_slack_ns,0.008622
+hru,hold_slack_ns,0.010219
 hru,max_delays_ns,15.432
 hru,period_ns,1.04
-hru,power_mw,303.835
-hru,setup_slack_ns,0.01621
+hru,power_mw,303.885
+hru,setup_slack_ns,0.014502
 hru,synth_cells,34872
 hru,timed_endpoints,13343
-hru,wire_length_um,264525
+hru,wire_length_um,265323
 hru_1000,bench_stream_end_ns,28196
 hru_1000,bench_stream_start_ns,18924
 hru_1000,bench_vector_cycles,1859
-hru_1000,cell_area_um2,5213.79
+hru_1000,cell_area_um2,5204.87
 hru_1000,core_area_um2,67842.5
 hru_1000,die_area_um2,68816
-hru_1000,eco_touched_pct,0.332342
+hru_1000,eco_touched_pct,0.631611
 hru_1000,excepted_endpoints,4514
 hru_1000,exceptions,15
-hru_1000,hold_slack_ns,0.008622
+hru_1000,hold_slack_ns,0.010219
 hru_1000,max_delays_ns,15.376
 hru_1000,period_ns,1
-hru_1000,power_mw,309.694
-hru_1000,setup_slack_ns,0.008666
+hru_1000,power_mw,309.749
+hru_1000,setup_slack_ns,0.006603
 hru_1000,synth_cells,34872
 hru_1000,timed_endpoints,13343
-hru_1000,wire_length_um,264525
+hru_1000,wire_length_um,265323
 hru_lane,bench_stream_end_ns,28568
 hru_lane,bench_stream_start_ns,18925
 hru_lane,bench_vector_cycles,1859
