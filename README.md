@@ -156,6 +156,8 @@ Known weaknesses of release 1.2, not mended:
   the effective capacitance of the wire outside. The check is open
   (signoff/pending), and the integration notes give the margin to add at
   each pin group.
+* Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52
+  ps; the cause was not traced.
 * Release 1.2's run compared the views with the check's first version,
   which read flat slack at a pin with other paths' clock reconvergence
   credit in it. The figures here are from the second version on the
