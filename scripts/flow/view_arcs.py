@@ -6,8 +6,9 @@ write_abstract.tcl measured on the same database, and writes the view:
 setup and hold tables of the inputs from the derated measurement, over the
 clock's and the data's transition, and two clock-to-output arcs for each
 output, the latest and the earliest path, over the clock's transition and
-the load. Every other group is copied unchanged. The view is a generated
-file; this script is its generator.
+the load. A pin's capacitance, by edge and analysis, is the one that
+write_abstract.tcl measured. Every other group is copied unchanged. The
+view is a generated file; this script is its generator.
 """
 
 import re
@@ -26,6 +27,7 @@ LABELS = {"max": "late", "min": "early"}
 def read_arcs(path):
     checks = defaultdict(dict)
     delays = defaultdict(dict)
+    caps = defaultdict(dict)
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -35,9 +37,12 @@ def read_arcs(path):
             elif fields[0] == "delay" and len(fields) == 10:
                 _, pin, rise_fall, side, clock, edge, clock_slew, load, delay, slew = fields
                 delays[(pin, clock, edge, side, rise_fall)][(float(clock_slew), float(load))] = (float(delay), float(slew))
+            elif fields[0] == "pin_cap" and len(fields) == 5:
+                _, pin, rise_fall, side, value = fields
+                caps[pin][(rise_fall, side)] = float(value)
             else:
                 sys.exit(f"{path}:{number}: unreadable line: {line.strip()}")
-    return checks, delays
+    return checks, delays, caps
 
 
 def axes(points):
@@ -137,12 +142,13 @@ def rewrite_timing(lines, pin, direction, checks, delays, used, grids):
 
 def main():
     model_path, arcs_path, out_path = sys.argv[1:4]
-    checks, delays = read_arcs(arcs_path)
+    checks, delays, caps = read_arcs(arcs_path)
     with open(model_path) as handle:
         lines = handle.read().split("\n")
 
     out = []
     used = set()
+    replaced = set()
     grids = {}
     index = 0
     pin = None
@@ -155,6 +161,18 @@ def main():
             pin = match.group(1)
             pin_end = group_end(lines, index)
             direction = attribute(lines[index:pin_end + 1], "direction")
+        if pin in caps and index <= pin_end and re.match(r"\s*capacitance\s*:", line):
+            indent = re.match(r"\s*", line).group(0)
+            values = caps[pin]
+            wanted = {(edge, side) for edge in ("rise", "fall") for side in ("min", "max")}
+            if set(values) != wanted:
+                sys.exit(f"pin {pin}: capacitance not measured for both edges and both analyses")
+            out += [f"{indent}capacitance : {max(values[(edge, 'max')] for edge in ('rise', 'fall')):.4f};"]
+            for edge in ("rise", "fall"):
+                out.append(f"{indent}{edge}_capacitance_range ({values[(edge, 'min')]:.4f}, {values[(edge, 'max')]:.4f});")
+            replaced.add(pin)
+            index += 1
+            continue
         if pin and index <= pin_end and re.match(r"\s*timing\(\)\s*{", line):
             end = group_end(lines, index)
             out += rewrite_timing(lines[index:end + 1], pin, direction, checks, delays, used, grids)
@@ -168,6 +186,8 @@ def main():
     unused = sorted({f"{key[0]}/{key[1]}" for key in checks if key not in used})
     if unused:
         print(f"view_arcs: no such check in the model, measured values left out: {' '.join(unused)}")
+    if set(caps) != replaced:
+        sys.exit(f"measured capacitance for pins the model lacks: {sorted(set(caps) - replaced)}")
     missing = [key for key in {k[:4] for k in delays} if key not in used]
     if missing:
         sys.exit(f"measured clock-to-output arcs that the model lacks: {sorted(missing)[:5]}")

@@ -31,11 +31,15 @@ set_wire_parasitics
 # Extracted in this session, the wires never reached the timer: the lane's
 # view then gave a clock tree path of 187 ps where the registers' mean with
 # the extracted wires was 253 ps.
-if {[file tail $source_stage] in {6_final.odb 7_eco.odb}} {
-  read_spef [build_path [file rootname $source_stage].spef]
-} else {
-  estimate_parasitics -placement
+proc read_level_parasitics {} {
+  global source_stage
+  if {[file tail $source_stage] in {6_final.odb 7_eco.odb}} {
+    read_spef [build_path [file rootname $source_stage].spef]
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_level_parasitics
 set port_commands {set_driving_cell set_input_delay set_output_delay set_load}
 foreach command $port_commands {
   rename $command sdc_$command
@@ -63,7 +67,7 @@ write_timing_model -library_name ${level}_$corner $model_lib
 set arcs_file [build_path $view_dir/${level}_$corner.arcs.tsv]
 set arcs [open $arcs_file w]
 set clock_transitions {15 30 60}
-set data_transitions {10 60 160 320}
+set data_transitions {10 40 80 120 160 200 240 280 320}
 set view_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 set_clock_uncertainty 0 [all_clocks]
 set clock_ports {}
@@ -135,40 +139,276 @@ foreach clock [all_clocks] {
 }
 
 # clock to output
-unset_timing_derate
-foreach clock_transition $clock_transitions {
-  set_input_transition $clock_transition $clock_ports
-  foreach load $view_loads {
-    set_load $load [all_outputs]
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
+# A table indexed by one load cannot carry the resistance of the level's
+# own wire from an output's driver to its pin: the level above reads the
+# table at the effective capacitance of its own wire and adds that wire's
+# delay from the pin. So the latest arc takes the load lumped at the far
+# end of the level's wire, and the earliest the driver into the wire's and
+# the load's capacitance lumped at the driver, with no wire delay (with the
+# wire in both, the lanes' sum_* outputs read up to 22.1 ps kinder for hold
+# than flat timing at SS; with it in neither, 17.3 ps kinder for setup at
+# FF). Both tables carry the wire's capacitance, so the output pin's own
+# capacitance is 0 in the view (with write_timing_model's, the wire's, the
+# level above counted it twice: out_data[81] 22.6 ps harsher for setup).
+# set_load on a port drops the extracted wire of the port's net in this
+# session (its wire capacitance then reads 0: at the lane's sum_data[19],
+# 390.5 ps against 404.0 ps at 11.52 fF), so the parasitics are read again
+# after it.
+proc measure_outputs {side clock_transitions load} {
+  global arcs clock_ports
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_ports
+    sta::worst_slack_cmd $side
     foreach port [all_outputs] {
       set name [get_full_name $port]
       set vertex [lindex [[sta::find_pin $name] vertices] 0]
       foreach rise_fall {rise fall} {
-        foreach side {max min} {
-          set delays {}
-          set paths [$vertex path_iterator $rise_fall $side]
-          while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]} continue
-            if {[sta::find_clock $clock] eq "NULL" || [string match view_* $clock]} continue
-            set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-            set key "$clock_port [expr {$edge eq "^" ? "rise" : "fall"}]"
-            set delay [expr {[$path arrival] - [[sta::find_clock $clock] time [lindex $key 1]]}]
-            if {![dict exists $delays $key] || [tcl::mathfunc::$side $delay [dict get $delays $key]] != [dict get $delays $key]} {
-              dict set delays $key $delay
-            }
+        set delays {}
+        set paths [$vertex path_iterator $rise_fall $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]} continue
+          if {[sta::find_clock $clock] eq "NULL" || [string match view_* $clock]} continue
+          set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+          set key "$clock_port [expr {$edge eq "^" ? "rise" : "fall"}]"
+          set delay [expr {[$path arrival] - [[sta::find_clock $clock] time [lindex $key 1]]}]
+          if {![dict exists $delays $key] || [tcl::mathfunc::$side $delay [dict get $delays $key]] != [dict get $delays $key]} {
+            dict set delays $key $delay
           }
-          $paths finish
-          set slew [get_property $port slew_${side}_$rise_fall]
-          dict for {key delay} $delays {
-            puts $arcs [join [list delay $name $rise_fall $side {*}$key $clock_transition $load \
-              [format %.4f [expr {$delay * 1e12}]] [format %.4f $slew]] \t]
+        }
+        $paths finish
+        set slew [get_property $port slew_${side}_$rise_fall]
+        dict for {key delay} $delays {
+          puts $arcs [join [list delay $name $rise_fall $side {*}$key $clock_transition $load \
+            [format %.4f [expr {$delay * 1e12}]] [format %.4f $slew]] \t]
+        }
+      }
+    }
+  }
+}
+unset_timing_derate
+foreach load $view_loads {
+  set_load $load [all_outputs]
+  read_level_parasitics
+  set scene [sta::cmd_scene]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || [sta::Net_wire_capacitance $net $scene max] == 0.0} {
+      error "output $name: no extracted wire after the parasitics were read again"
+    }
+    dict set output_wire $name [expr {[sta::Net_wire_capacitance $net $scene min] * 1e15}]
+  }
+  measure_outputs max $clock_transitions $load
+}
+# the earliest arcs, each output's driver into its wire's and the load's
+# capacitance, lumped
+foreach load $view_loads {
+  set_load $load [all_outputs]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set port_pin [sta::find_pin $name]
+    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      error "output $name: [llength $drivers] drivers on its net"
+    }
+    set driver [sta::find_pin [get_full_name [lindex $drivers 0]]]
+    foreach rise_fall {rise fall} {
+      sta::set_pi_model_cmd $driver $rise_fall min [expr {($load + [dict get $output_wire $name]) * 1e-15}] 0.0 0.0
+      sta::set_elmore_cmd $driver $port_pin $rise_fall min 0.0
+    }
+  }
+  measure_outputs min $clock_transitions $load
+}
+foreach port [all_outputs] {
+  foreach rise_fall {rise fall} {
+    foreach side {min max} {
+      puts $arcs [join [list pin_cap [get_full_name $port] $rise_fall $side 0.0000] \t]
+    }
+  }
+}
+
+# pin capacitances
+# write_timing_model gives each input one capacitance, its net's largest.
+# Flat timing reads a cell's input capacitance by edge and analysis (a
+# buffer's hold-side value is up to 0.29 fF smaller), and where the wire
+# behind a pin is resistive a driver at the level above sees only part of
+# it: with a lane's whole clock net lumped at its clock pin, the top's
+# BUFx12f into each lane took 25.2 ps against 20.6 ps in flat timing at SS
+# and clocked the lanes late in the views. A pin's effective capacitance is
+# found here as the lumped load through which a reference driver brings the
+# pin's loads to the same arrival as through the extracted wire, less the
+# wire's own delay from an ideal edge, which the arcs above carry. The
+# reference driver is the one that the level above puts on the pins: the
+# top's tree drives each lane's clock pin with a BUFx12f (and a BUFx12f is
+# the strongest of its data drivers into a lane), and the chip drives the
+# top's inputs with the BUFx2 that the top's constraints name, from an ideal
+# edge. Clock pins take the effective capacitance for both analyses. Data
+# inputs keep their net's whole largest capacitance for setup, and take the
+# effective one for hold (with a BUFx2 at the top's ring_clk port, a
+# BUFx12f's value made the ring's inputs up to 7.0 ps kinder for hold than
+# flat timing, and with a BUFx12f at in_hdr[13] 20.8 ps harsher).
+set reference_driver [dict get {hru_lane BUFx12f_ASAP7_75t_L hru BUFx2_ASAP7_75t_R} $level]
+set reference_transition [dict get {hru_lane 20 hru 0} $level]
+proc load_arrivals {ports loads side} {
+  sta::worst_slack_cmd $side
+  set result {}
+  foreach port $ports {
+    foreach rise_fall {rise fall} {
+      set total 0.0
+      foreach load [dict get $loads $port] {
+        set vertex [lindex [[sta::find_pin $load] vertices] 0]
+        set paths [$vertex path_iterator $rise_fall $side]
+        set arrival ""
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set value [$path arrival]
+          if {$arrival eq "" || ($side eq "max" ? $value > $arrival : $value < $arrival)} {
+            set arrival $value
+          }
+        }
+        $paths finish
+        if {$arrival eq ""} {
+          return -code error "no arrival at $load from $port"
+        }
+        set total [expr {$total + $arrival * 1e12}]
+      }
+      dict set result $port $rise_fall [expr {$total / [llength [dict get $loads $port]]}]
+    }
+  }
+  return $result
+}
+proc effective_caps {ports sides} {
+  global reference_driver reference_transition
+  set loads {}
+  set edges {}
+  foreach port $ports {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $port]] {
+      lappend pins [get_full_name $pin]
+    }
+    dict set loads $port $pins
+    dict set edges $port [list $port]
+  }
+  # a driving cell cannot be taken off again, so every analysis is measured
+  # without it first
+  set_input_transition 0 [get_ports $ports]
+  foreach side $sides {
+    dict set edge $side [load_arrivals $ports $edges $side]
+    dict set wire $side [load_arrivals $ports $loads $side]
+  }
+  set_driving_cell -lib_cell $reference_driver -pin Y -input_transition_rise $reference_transition \
+    -input_transition_fall $reference_transition [get_ports $ports]
+  foreach side $sides {
+    dict set driven $side [load_arrivals $ports $loads $side]
+  }
+  # the driver into lumped loads without wire, every pin bisected at once
+  set result {}
+  foreach side $sides {
+    foreach port $ports {
+      foreach rise_fall {rise fall} {
+        dict set low $port $rise_fall 0.0
+        dict set high $port $rise_fall 200.0
+      }
+    }
+    for {set step 0} {$step < 22} {incr step} {
+      foreach port $ports {
+        set pin [sta::find_pin $port]
+        foreach rise_fall {rise fall} {
+          set cap [expr {([dict get $low $port $rise_fall] + [dict get $high $port $rise_fall]) / 2.0}]
+          sta::set_pi_model_cmd $pin $rise_fall $side [expr {$cap * 1e-15}] 0.0 0.0
+          foreach load [dict get $loads $port] {
+            sta::set_elmore_cmd $pin [sta::find_pin $load] $rise_fall $side 0.0
+          }
+        }
+      }
+      set lumped [load_arrivals $ports $loads $side]
+      foreach port $ports {
+        foreach rise_fall {rise fall} {
+          set target [expr {[dict get $driven $side $port $rise_fall] - [dict get $wire $side $port $rise_fall] \
+                              + [dict get $edge $side $port $rise_fall]}]
+          set cap [expr {([dict get $low $port $rise_fall] + [dict get $high $port $rise_fall]) / 2.0}]
+          if {[dict get $lumped $port $rise_fall] < $target} {
+            dict set low $port $rise_fall $cap
+          } else {
+            dict set high $port $rise_fall $cap
           }
         }
       }
     }
+    foreach port $ports {
+      foreach rise_fall {rise fall} {
+        set found [expr {([dict get $low $port $rise_fall] + [dict get $high $port $rise_fall]) / 2.0}]
+        if {$found > 199.0 || $found < 0.001} {
+          error "pin $port $rise_fall $side: no lumped load between 0 and 200 fF matches the driven arrival"
+        }
+        dict set result $side $port $rise_fall $found
+      }
+    }
+  }
+  return $result
+}
+
+set clock_names [lmap port $clock_ports {get_full_name $port}]
+set clock_caps [effective_caps $clock_names {max min}]
+foreach name $clock_names {
+  foreach side {max min} {
+    foreach rise_fall {rise fall} {
+      set cap [dict get $clock_caps $side $name $rise_fall]
+      puts [format "clock pin %s %s %s: effective capacitance %.3f fF" $name $side $rise_fall $cap]
+      puts $arcs [join [list pin_cap $name $rise_fall $side [format %.4f $cap]] \t]
+    }
+  }
+}
+
+# data inputs, timed from a virtual clock
+create_clock -name view_caps -period 1000
+set timed_inputs {}
+set untimed_inputs {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  if {[get_pins -quiet -of_objects [get_nets -quiet $name]] eq ""} {
+    lappend untimed_inputs $name
+    continue
+  }
+  lappend timed_inputs $name
+}
+set_input_delay 0 -clock view_caps [get_ports $timed_inputs]
+# inputs that reach no timed load (held by case analysis) keep the model's value
+sta::worst_slack_cmd min
+set checked {}
+foreach name $timed_inputs {
+  set arrives 1
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set vertex [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0]
+    foreach rise_fall {rise fall} {
+      set paths [$vertex path_iterator $rise_fall min]
+      if {![$paths has_next]} {
+        set arrives 0
+      }
+      $paths finish
+    }
+  }
+  if {$arrives} {
+    lappend checked $name
+  } else {
+    lappend untimed_inputs $name
+  }
+}
+if {$untimed_inputs ne {}} {
+  puts "pin capacitance: model's value kept at inputs without timed loads: [lsort $untimed_inputs]"
+}
+set data_caps [effective_caps $checked min]
+foreach name $checked {
+  set scene [sta::cmd_scene]
+  set largest [expr {[sta::Net_capacitance [sta::find_net $name] $scene max] * 1e15}]
+  set smallest [expr {[sta::Net_capacitance [sta::find_net $name] $scene min] * 1e15}]
+  foreach rise_fall {rise fall} {
+    # where the wire has little resistance the measurement reads a few
+    # percent above the whole capacitance, which then bounds it
+    set effective [expr {min([dict get $data_caps min $name $rise_fall], $smallest)}]
+    puts $arcs [join [list pin_cap $name $rise_fall max [format %.4f $largest]] \t]
+    puts $arcs [join [list pin_cap $name $rise_fall min [format %.4f $effective]] \t]
   }
 }
 close $arcs
