@@ -263,6 +263,25 @@ its own wire, which makes an output into a long wire kinder
 (``u_lane3/sum_data[23]``, 21.4 fF). The check stays open in
 signoff/pending with these figures.
 
+These are release 1.2's views. After the release, commit 361e171 writes
+them by a revised method (run V4 in the run records): a clock pin carries
+the effective capacitance for the driver that the level above puts on it
+(a ``BUFx12f`` from the top's tree into each lane, 10.8 fF at SS of the
+lane pin's 17.2 fF; for the top's ports the ``BUFx2`` that its constraints
+name), an input its net's whole capacitance for setup and the effective
+one for hold, and an output's latest arc the level's own wire to the pin
+with the load at its far end, its earliest the wire's and the load's
+capacitance at the driver, at a pin capacitance of 0. Every output arc of
+release 1.2's views leaves that wire's delay out (its capacitance stands in
+the pin's), since ``set_load`` on a port drops the port net's extracted
+wire from OpenROAD's timer. Written from
+release 1.2's databases, those views fail the comparison 3 times at each
+stepping, all for setup at FF at lane outputs into the top (at most 3.4 ps,
+``u_lane1/sum_data[6]``), and agree within 1.8 ps at every top port; the
+harshest figures are 13.9 ps (``in_hdr[13]``, SS setup) and 12.7 ps
+(``u_lane3/sum_data[23]``, FF hold). They take effect with the next
+release, whose top is built against them.
+
 Outline and pins
 ----------------
 
@@ -454,7 +473,11 @@ first stepping's DEF. Flat timing across both levels passes in both modes
 at both steppings, scan shift passes through all 21 chains at both
 steppings, and the top's clock nets stay under 304 ps. The view comparison
 stays open at both steppings (Timing views). The hand-off views of both
-steppings were built by make in the same clone after the run.
+steppings were built by make in the same clone after the run. A second
+run of ``make signoff``, from a clean checkout of commit e0168dc, built the
+same DEFs and netlists byte for byte, gave SIGNOFF PASS at both levels and
+steppings again, and passed every own check but the view comparison, open
+with the same figures (24 passed, 2 open, 209 minutes).
 
 Not run: timing with an SRAM model other than the kit's typical one; DRC on
 the windows that the deck leaves out by default (it ran on 145 of the top's

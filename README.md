@@ -18,8 +18,13 @@ checkout with an empty build folder (runs L13, L13-ECO, T26 and T26-ECO,
 `hru_1000` each give SIGNOFF PASS in that run. Of the own checks, the view
 comparison is open at both steppings (signoff/pending), and its bad-input
 test failed for a fault of the test script alone, which commit fb59502
-mends; every other passes (23 passed, 2 open, 1 failed,
-runs/release-1.2-run1.txt). Release 1.2 is therefore not signed off in
+mends (23 passed, 2 open, 1 failed, runs/release-1.2-run1.txt). A second
+run, `make signoff` from a clean checkout of commit e0168dc (with the
+mended test and the comparison's second version), built byte-identical
+DEFs and netlists at both levels and steppings, gave SIGNOFF PASS at all
+four configurations again, and passed every own check but the view
+comparison, open at both steppings (24 passed, 2 open, 209 minutes,
+runs/release-1.2-run2.txt). Release 1.2 is therefore not signed off in
 full: the views that it hands over are kinder than flat timing at some
 pins by up to 14.3 ps. The hand-off views of both levels at both steppings
 are built by `make handoff handoff-eco` (integration notes, Views).
@@ -44,6 +49,18 @@ tree holds its clock wires to 120 um, and the worst clock net reads
 (release 1.1: 317.6 ps on `net4294`). The band was not made shallower: one
 track period less left no room in the strip beside the mask SRAMs (run
 T25), so the outline and utilization stay release 1.1's.
+
+After release 1.2, commit 361e171 writes both levels' views by a revised
+method (runs/runs.rst, V4): a clock pin carries the effective capacitance
+for the driver that the level above puts on it (the lane's 10.8 fF of its
+17.2 fF at SS), an input its capacitance by analysis, and an output's arcs
+the level's own wire to the pin, which `set_load` had dropped from
+OpenROAD's timer in every view so far. Written from release 1.2's
+databases, those views fail the comparison 3 times at each stepping
+(release 1.2's views: 521), all for setup at FF at lane outputs into the
+top, at most 3.4 ps kinder, and agree within 1.8 ps at every top port.
+They are not release 1.2's hand-off views: the top is built against the
+lanes' views, so they take effect in the next release run.
 
 Release 1.1 (commit 67c8b01, runs L12 and T24, 211 minutes) is the
 previous release and stays buildable from its commit. It signs off both
@@ -149,19 +166,28 @@ Known weaknesses of release 1.2, not mended:
 
 * Both levels' views are kinder than flat timing by more than 3 ps at
   some pins: at most 14.3 ps at a lane pin and 12.4 ps at a
-  top port. A view lumps the wire behind a pin into the pin's capacitance,
-  so the driver outside is slower into it than into the distributed wire
-  (the lanes' registers are clocked about 4 ps late at SS), the hold arcs
-  carry a few picoseconds of their own, and an output's table is read at
-  the effective capacitance of the wire outside. The check is open
-  (signoff/pending), and the integration notes give the margin to add at
-  each pin group.
+  top port. A view lumps the wire behind a clock pin into the pin's
+  capacitance, so the top's buffer is slower into it than into the
+  distributed wire (the lanes' registers are clocked about 4 ps late at
+  SS); it gives an input one capacitance for both analyses; and its output
+  arcs leave out the level's own wire to the pin (runs/runs.rst, V4). The
+  check is open (signoff/pending), and the integration notes give the
+  margin to add at each pin group. The method of commit 361e171, after the
+  release, mends all three; what remains there is a lane output with a long
+  wire of its own, whose table the top reads at its own wire's effective
+  capacitance.
 * Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52
   ps; the cause was not traced.
-* Release 1.2's run compared the views with the check's first version,
-  which read flat slack at a pin with other paths' clock reconvergence
-  credit in it. The figures here are from the second version on the
-  release's databases (runs/runs.rst, V1 to V3 and release 1.2).
+* Release 1.2's first run compared the views with the check's first
+  version, which read flat slack at a pin with other paths' clock
+  reconvergence credit in it; the second run used the second version, and
+  the figures here are from it (runs/runs.rst, V1 to V3 and release 1.2).
+* The flow reads each stage's constraints after its parasitics, and their
+  `set_load` on the outputs drops the extracted wire of every output
+  port's net from OpenROAD's timer (`out_data[81]`: 7.16 fF of wire read
+  as none), so both levels' own stages time each output without its last
+  wire. Sign-off and the own flat timing time that wire, and pass. Found
+  with run V4 after the release; not mended.
 
 ## Release 1.1
 
@@ -277,8 +303,10 @@ signoff` from a clean checkout of commit ba6eee4, and those of the view
 comparison from its second version on that run's databases. In that run
 every own check passed but the view comparison, open at both steppings,
 and the view comparison's bad-input test, which failed for a fault of its
-own script (runs/runs.rst). Release 1.1's run passed every own check it
-had, as did release 1.0.1's.
+own script (runs/runs.rst). The second run (commit e0168dc) built the same
+databases byte for byte and passed every own check, the bad-input test
+among them, but the view comparison, open with the same figures. Release
+1.1's run passed every own check it had, as did release 1.0.1's.
 
 | check | script | lane | top |
 |---|---|---|---|
@@ -287,7 +315,7 @@ had, as did release 1.0.1's.
 | SLVT share, at most 28% at the base and 32% after the ECO | scripts/checks/slvt_share.py | passes, 0.0% at both steppings (L13, L13-ECO) | passes, 0.44% at the top and 0.12% over all levels at 1,040 ps, 0.82% and 0.22% at 1,000 ps (T26, T26-ECO) |
 | utilization as the specification defines it, within 3 points of the target | scripts/checks/utilization.py | passes, 54.6% (L13) | passes, 49.7% (T26) |
 | flat timing across both levels, one mode a session, with the global hold path into every lane's clock gates and clock arrival at the registers of every level | scripts/checks/flat_timing.tcl | - | passes on T26 with L13 at 1,040 ps: func setup +16.2 ps, hold +10.2 ps, shift hold +3.8 ps, global hold path setup +287.1 ps and hold +204.8 ps at the worst lanes, clock arrival means 480.1 ps at the top and 462.0 to 494.5 ps in the lanes; passes on T26-ECO with L13-ECO at 1,000 ps: func +6.6 ps and +10.2 ps, shift hold +3.8 ps. Its bad-input test passes, and it fails when it finds no global hold path |
-| each level's timing views against flat timing at the lanes' pins and the top's ports, SS and FF, setup and hold, at most 3 ps kinder | scripts/checks/view_timing.py, view_timing.tcl | - | open at both steppings: 521 pin checks more than 3 ps kinder, worst +14.3 ps at `u_lane3/sum_data[23]` (FF setup) and +12.4 ps at `in_hdr[13]` (SS hold), harshest -10.1 and -12.4 ps (T26 with L13, T26-ECO with L13-ECO); it fails release 1.1's views 3,085 times (V1). Its bad-input test (the `hold` pin's setup 20 ps short, and no parasitics) passes on the run's build with commit fb59502 |
+| each level's timing views against flat timing at the lanes' pins and the top's ports, SS and FF, setup and hold, at most 3 ps kinder | scripts/checks/view_timing.py, view_timing.tcl | - | open at both steppings: 521 pin checks more than 3 ps kinder, worst +14.3 ps at `u_lane3/sum_data[23]` (FF setup) and +12.4 ps at `in_hdr[13]` (SS hold), harshest -10.1 and -12.4 ps (T26 with L13, T26-ECO with L13-ECO); it fails release 1.1's views 3,085 times (V1). Its bad-input test (the `hold` pin's setup 20 ps short, and no parasitics) passes in release 1.2's second run. On release 1.2's databases the views of commit 361e171 fail it 3 times, at most +3.4 ps (V4) |
 | the top's clock nets at SS on the routed database, at most 304 ps (5% under the limit) | scripts/checks/clock_slew.tcl | - | passes, 300.1 ps on `clknet_port_branch_1` at both steppings (T26, T26-ECO); fails T24's database at 317.6 ps (`net4294`). Its bad-input test (a limit of 100 ps) passes |
 | the scaling element against release 1.0.1's, bit for bit: every 23-bit sum with each of the 8 factors, and 4,096 sums with all 512 offsets (Verilator) | tests/checks/scale_equiv.sh | - | passes on the RTL after release 1.0.1: 83,886,080 cases, 0 mismatches, in `make ci`; its bad-input test (rounding half up) fails it with 1,655 mismatches |
 | STATUS bit 3 ("a vector is in the unit") every core cycle of the top RTL, from two cycles after a vector's first beat until its last tile, and clear once the unit is empty, with ring reads of STATUS as a cross-check (Verilator) | tests/checks/status_busy.sh | - | passes: 63 vectors (the smallest and largest, 13 back to back, 48 with output stalls, input gaps or both), 108,281 cycles checked, 0 gaps, in `make ci`; its bad-input test (bit 3 forced clear for one cycle) fails it. A vector whose first beat is taken while a mask write to its slot is being made opens a cycle late; that case is not driven |
@@ -335,7 +363,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels in each mode, at 1,040 ps and at 1,000 ps |
 | `make view-timing`, `make view-timing-eco` | both levels' timing views against flat timing at the lanes' pins and the top's ports, at 1,040 ps and at 1,000 ps |
 | `make clock-slew`, `make clock-slew-eco` | the worst transition on the top's clock nets at SS, against 304 ps |
-| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 222 minutes on 15 cores at `THREADS=8` (release 1.2's run; release 1.1's took 211, release 1.0.1's 252), outside CI |
+| `make signoff` | the release run: both steppings of every level from a clean checkout to GDS, `signoff run --record` on each level and stepping, and the own checks, with independent steps side by side (scripts/signoff/run.sh); 222 minutes on 15 cores at `THREADS=8` (release 1.2's first run; its second took 209, release 1.1's 211, release 1.0.1's 252), outside CI |
 
 Runs pin their thread count with `THREADS` (default 4; the release runs use
 8, as did L7 and T14, which they repeated). A stage is rebuilt
