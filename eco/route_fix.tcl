@@ -72,6 +72,11 @@ proc find_pin {name} {
   if {![llength $pin]} {
     set pin [get_ports -quiet [exact $name]]
   }
+  # a bus bit of the design's own port, such as scan_out[3] in the slew
+  # list of run T27, also matches only unescaped
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
   if {[llength $pin] != 1} {
     error "pin $name matches [llength $pin] pins or ports"
   }
