@@ -83,6 +83,15 @@ proc find_pin {name} {
   return $pin
 }
 
+# whether an object from find_pin or the timer is a port of the design: a
+# port itself, or the pin that stands for it
+proc is_port {object} {
+  if {[sta::object_type $object] eq "Port"} {
+    return 1
+  }
+  return [get_property $object is_port]
+}
+
 # endpoints within the margin of hold at either corner, with their slack
 proc hold_endpoints {} {
   set found {}
@@ -177,7 +186,17 @@ set slew_nets [dict create]
 set file [open $slew_file]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
-    set net [get_nets -of_objects [find_pin $pin_name]]
+    set object [find_pin $pin_name]
+    if {[is_port $object]} {
+      # the timer gives no net of a port object, but a port's net carries
+      # its name, and a bus bit matches only unescaped
+      set net [get_nets -quiet $pin_name]
+      if {[llength $net] != 1} {
+        error "port $pin_name: [llength $net] nets of its name"
+      }
+    } else {
+      set net [get_nets -of_objects $object]
+    }
     # the clock tree keeps its own buffers
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       puts [format "left: clock net %s, %s at %.1f ps" [get_full_name $net] $pin_name $slew]
@@ -248,7 +267,7 @@ foreach inst [$block getInsts] {
 
 # where a pin or a port stands, in microns
 proc object_location {object} {
-  if {[get_property $object is_port]} {
+  if {[is_port $object]} {
     set box [[sta::sta_to_db_port $object] getBBox]
   } else {
     set box [[sta::sta_to_db_pin $object] getBBox]
