@@ -60,7 +60,13 @@ databases, those views fail the comparison 3 times at each stepping
 (release 1.2's views: 521), all for setup at FF at lane outputs into the
 top, at most 3.4 ps kinder, and agree within 1.8 ps at every top port.
 They are not release 1.2's hand-off views: the top is built against the
-lanes' views, so they take effect in the next release run.
+lanes' views, so they take effect in the next release run. A top built
+against them (run T27, not signed off) routed with no violation and ended
+its final stage at -57.1 ps of setup (T26: -26.5 ps), on a path inside the
+ingress; its routed ECO first stopped on a port of the design in its slew
+list (`scan_out[3]`, whose transition now carries the lane's own wire),
+which commits 2eb0321 and 8384bac mend, and was stopped in its detailed
+route at the session's end.
 
 Release 1.1 (commit 67c8b01, runs L12 and T24, 211 minutes) is the
 previous release and stays buildable from its commit. It signs off both
