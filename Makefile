@@ -258,6 +258,9 @@ build/hru/close/6_final.gds: build/hru/close/6_final.def build/hru_lane/6_final.
 build/hru/close/6_final_layout.png: build/hru/close/6_final.gds $(call source_stamps,scripts/flow/gds_image.py)
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/hru/logs/6_close_layout_image.log 2>&1
 
+build/hru/close/6_final.png: build/hru/close/6_final.odb $(call source_stamps,scripts/flow/save_image.py)
+	$(OPENROAD) -python -exit scripts/flow/save_image.py $< $@ > build/hru/logs/6_close_image.log 2>&1
+
 build/%/eco/7_eco_layout.png: build/%/eco/7_eco.gds $(call source_stamps,scripts/flow/gds_image.py)
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=1200 -r scripts/flow/gds_image.py > build/$*/logs/7_layout_image.log 2>&1
 
@@ -348,7 +351,7 @@ lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png build/hru_lane
 top-place: build/hru/3_place.odb build/hru/3_place.png
 top-cts: build/hru/4_cts.odb
 top-route: build/hru/5_2_route.odb
-top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png build/hru/close/6_final.gds build/hru/close/6_final_layout.png
+top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png build/hru/close/6_final.gds build/hru/close/6_final_layout.png build/hru/close/6_final.png
 
 # CI holds the lane through global placement to its floorplan and scan targets.
 ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py
