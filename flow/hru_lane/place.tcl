@@ -17,44 +17,46 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left 1 -pad_right 1
 
-# output drivers at the pins
-# The top times a lane output from the view's table at the load that it
-# sees at the pin. A wire inside the lane between the driver and the pin
-# shields part of that load, which the table cannot show: 3 um of signal
+# port buffers at the pins
+# The top times a lane pin from the view, whose input capacitance or output
+# table stands for everything behind the pin. A wire inside the lane
+# between the pin and its port buffer is lumped there, and its resistance
+# shields part of the load, which the view cannot show: 3 um of signal
 # wire (about 100 ohm) under a 10 fF load is already 1 ps. The placer left
-# drivers up to 31 um from their pins (release 1.2), so each driver farther
-# than that is moved beside its pin before legalization.
-set output_driver_reach 3.0
+# output drivers up to 31 um and the hold input's buffer 152 um from their
+# pins (release 1.2), so each port buffer farther than that is moved beside
+# its pin before legalization. Ports without a port buffer (the clock, the
+# scan enable and the scan chains, stitched later) stay as they are.
+set port_buffer_reach 3.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
-foreach port [get_ports -filter "direction==output"] {
-  set net [$block findNet [get_full_name $port]]
-  set driver {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set buffer {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      set buffer $inst
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "output [get_full_name $port] has no port buffer"
-  }
-  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  if {$buffer eq ""} continue
+  set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set driver_box [$driver getBBox]
-  set width [$driver_box getDX]
-  set height [$driver_box getDY]
-  set driver_x [expr {[$driver_box xMin] + $width / 2}]
-  set driver_y [expr {[$driver_box yMin] + $height / 2}]
-  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-  if {[ord::dbu_to_microns $distance] <= $output_driver_reach} continue
+  set buffer_box [$buffer getBBox]
+  set width [$buffer_box getDX]
+  set height [$buffer_box getDY]
+  set buffer_x [expr {[$buffer_box xMin] + $width / 2}]
+  set buffer_y [expr {[$buffer_box yMin] + $height / 2}]
+  set distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
+  if {[ord::dbu_to_microns $distance] <= $port_buffer_reach} continue
   set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
   set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-  $driver setLocation $x $y
+  $buffer setLocation $x $y
   incr moved
 }
-puts "output drivers moved beside their pins: $moved"
+puts "port buffers moved beside their pins: $moved"
 
 # scan chains, by location
 source scripts/flow/scan_stitch.tcl
