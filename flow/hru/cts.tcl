@@ -256,11 +256,11 @@ proc net_source {net} {
 
 # Connects a buffer's input to a tree net through repeaters, one for each
 # 60 um of the path, which runs upright from the net's source and then
-# across to the buffer. The lanes' buffers sit on the band's lower edge, 12
-# to 204 um from the net that they need (run T12), and lane 3's input slew
-# was 354 ps on one wire (run T12-F).
+# across to the buffer, or across first if asked. The lanes' buffers sit on
+# the band's lower edge, 12 to 204 um from the net that they need (run T12),
+# and lane 3's input slew was 354 ps on one wire (run T12-F).
 set repeater_span [ord::microns_to_dbu 60.0]
-proc connect_repeated {buffer net} {
+proc connect_repeated {buffer net {first upright}} {
   set block [ord::get_db_block]
   lassign [net_source $net] source_x source_y
   lassign [$buffer getLocation] x y
@@ -272,7 +272,15 @@ proc connect_repeated {buffer net} {
   set repeaters {}
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {$length * $index / ($count + 1)}]
-    if {$along <= abs($rise)} {
+    if {$first eq "across"} {
+      if {$along <= abs($run)} {
+        set point_x [expr {$source_x + ($run < 0 ? -$along : $along)}]
+        set point_y $source_y
+      } else {
+        set point_x $x
+        set point_y [expr {$source_y + ($rise < 0 ? -1 : 1) * ($along - abs($run))}]
+      }
+    } elseif {$along <= abs($rise)} {
       set point_x $source_x
       set point_y [expr {$source_y + ($rise < 0 ? -$along : $along)}]
     } else {
@@ -424,13 +432,16 @@ dict for {name buffer} $lane_buffers {
 # names (with brackets) failed. Routing moved every port register 0 to 29
 # ps later against the mean, the latest ones most. So the late ones, by 5
 # ps or more, are moved to a buffer for each leaf at their centre, and the
-# buffers of each branch to a branch buffer, which stands beside the tree
-# net that drives it and is chosen among the branch's ancestors to bring
-# its registers closest to 10 ps before the mean. Placed at the registers'
-# centre instead, each branch buffer hung a wire of about 100 um on a net
-# near the root, which made the rest of the tree 25 to 45 ps later, and 30
-# port registers ended 48 ps late (first attempt of run T13). A second
-# round takes the registers that the first one left late.
+# buffers of each branch to a branch buffer at their centre. It is fed
+# through a repeater each 60 um from a tree net, chosen among the branch's
+# ancestors to bring its registers closest to 10 ps before the mean. With no
+# repeaters, a branch buffer at the registers' centre hung a wire of about
+# 100 um on a net near the root, which made the rest of the tree 25 to 45
+# ps later (first attempt of run T13), and one beside the tree net drove
+# u_egress.vector_done_reg's buffer 227 um away, so that the register lay 3
+# ps after the mean at SS here, 22 ps after it at FF and 39.6 ps after it
+# in sign-off (run T26). A second round takes the registers that the first
+# one left late.
 proc register_arrival {cells} {
   set total 0.0
   foreach cell $cells {
@@ -548,15 +559,17 @@ foreach round {1 2} {
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       lappend candidates {*}[tree_ancestors [$driver getInst]]
     }
+    # The repeaters run along the band first and then down the column,
+    # since the lanes fill the space between.
+    lassign [centre $group_buffers] x y
+    $trunk setLocation $x [expr {$y + 540}]
     set chosen {}
     set chosen_error {}
     foreach tap $candidates {
-      lassign [net_source $tap] x y
-      $trunk setLocation $x [expr {$y + 540}]
-      [$trunk findITerm A] connect $tap
+      set repeaters [connect_repeated $trunk $tap across]
       estimate_parasitics -placement
       set arrival [register_arrival $cells]
-      [$trunk findITerm A] disconnect
+      disconnect_repeated $trunk $repeaters
       set error [expr {abs($arrival - $register_target)}]
       if {$chosen_error eq {} || $error < $chosen_error} {
         set chosen $tap
@@ -565,11 +578,9 @@ foreach round {1 2} {
       }
       if {$arrival < $register_target} break
     }
-    lassign [net_source $chosen] x y
-    $trunk setLocation $x [expr {$y + 540}]
-    [$trunk findITerm A] connect $chosen
-    puts [format "round %d: %d port registers under %s on %d buffers, clocked from %s, about %.1f ps against %.1f" \
-      $round [llength $cells] $parent_name [llength $group_buffers] [$chosen getName] $chosen_arrival $register_target]
+    set repeaters [connect_repeated $trunk $chosen across]
+    puts [format "round %d: %d port registers under %s on %d buffers, clocked from %s through %d repeaters, about %.1f ps against %.1f" \
+      $round [llength $cells] $parent_name [llength $group_buffers] [$chosen getName] [llength $repeaters] $chosen_arrival $register_target]
   }
   puts "round $round: port registers moved: [tcl::mathop::+ 0 {*}[lmap cells [dict values $late] {llength $cells}]] on [dict size $late] leaves"
 }
