@@ -282,6 +282,16 @@ harshest figures are 13.9 ps (``in_hdr[13]``, SS setup) and 12.7 ps
 (``u_lane3/sum_data[23]``, FF hold). They take effect with the next
 release, whose top is built against them.
 
+A lane built by main also stands each port buffer within 3 um of its pin
+(commits 1fcc91b and 75c0d4b), so that a view no longer lumps a wire
+inside the lane into a pin: in release 1.2 the output drivers stood up to
+31 um from their pins and the ``hold`` input's buffer 152 um, and in the
+lane of release 1.3's first run every port buffer stands within 2.7 um.
+That lane failed sign-off on one internal net's slew, so no top built
+against it has been compared with flat timing yet. The top's own port
+buffers are still placed by the placer (``in_hdr[13]``'s stood 88.6 um
+from its pin in release 1.2).
+
 Outline and pins
 ----------------
 

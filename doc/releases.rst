@@ -57,6 +57,12 @@ commit that recorded it.
      - run time
      - sign-off
      - steps passed, open, failed
+   * - 1.3, first run
+     - b9ecc0d
+     - L14, L14-ECO, T28
+     - stopped in the top's build at the session's end
+     - FAIL at ``hru_lane`` and ``hru_lane_1000`` (electrical), the top not reached
+     - 5 passed, 0 open, 2 failed when stopped
    * - 1.2
      - ba6eee4
      - L13, L13-ECO, T26, T26-ECO
@@ -87,6 +93,106 @@ commit that recorded it.
      - 283 minutes
      - PASS at 1,040 ps, OPEN at 1,000 ps
      - 18, 2, 0
+
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 is to build the top against the views of commit 361e171 with
+the lane's port buffers at its pins and the top's late port registers fed
+through repeaters. Its first run, from commit b9ecc0d, failed at the
+lane, so release 1.2 stays the current release.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the testbench and the model are release 1.2's. The changes are
+in the views, the lane's placement and the top's tree:
+
+* Both levels' views are written by the method of commit 361e171 (run
+  V4). A clock pin carries the effective capacitance for the driver that
+  the level above puts on it, an input its capacitance by analysis, and an
+  output's arcs the level's own wire to the pin. Every stage of the top is
+  built against the lane's views of this method.
+* The lane's port buffers stand at their pins (commits 1fcc91b and
+  75c0d4b). Each output gets a ``BUFx4`` port buffer, and every port buffer
+  that global placement leaves more than 3 um from its pin is moved beside
+  it. In release 1.2 the output buffers stood up to 31 um inside the lane
+  and the ``hold`` input's buffer 152 um, and the views could not carry
+  those wires: the three pins that V4's views still failed were lane
+  outputs, and the lanes' ``hold`` pins were V4's harshest lane figure.
+* The top's tree feeds the branch buffer of its late port registers
+  through repeaters from a tap that it chooses with them in place (commit
+  ca6c3f3). In release 1.2 that buffer drove ``u_egress.vector_done_reg``
+  227 um away on an unbuffered wire, which alone raised port skew at FF
+  from 21.0 ps to 39.6 ps and carried the worst clock slew (300.1 ps, run
+  K1).
+* The routed ECO takes a port of the design in its slew list (commits
+  2eb0321 and 8384bac), which the views' output transitions now need at
+  ``scan_out[3]``.
+* signoff/pending is empty.
+
+Two claims of release 1.2's records were measured again and withdrawn or
+confirmed. The flow's stages do time each output with its wire (run P1),
+so their order stays. The rise of port skew is traced to the one branch
+above (run K1).
+
+First run
+~~~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit b9ecc0d from
+02:03 UTC on 27 December 2026. The lane (L14) built in 63 minutes and
+failed sign-off at both steppings on electrical alone: 48 pins over the
+slew limit at SS and FF, all loads of one 89-load net that the placement
+stage's repair gave a ``BUFx8`` (356.2 ps at SS where the placement
+estimate read 174.0 ps). Every other lane check passed, and the lane's
+figures moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (lane)
+     - release 1.2 (L13, ba6eee4)
+     - release 1.3, first run (L14, b9ecc0d)
+   * - setup at 1,040 ps, sign-off
+     - +57.8 ps
+     - +70.8 ps
+   * - setup at 1,000 ps, sign-off
+     - +35.8 ps, no swap
+     - +38.4 ps, 2 swaps (0.01%)
+   * - hold at FF, operation and shift
+     - +18.1 ps, +10.2 ps
+     - +15.3 ps, +11.2 ps
+   * - port skew at FF
+     - 18.1 ps
+     - 16.8 ps
+   * - worst slew, SS
+     - 288.6 ps
+     - 356.2 ps (48 pins over 320 ps)
+   * - farthest output driver from its pin
+     - 31.0 um
+     - 2.7 um
+   * - cells placed, utilization
+     - 28,036, 54.6%
+     - 28,005, 54.6%
+   * - die area
+     - 13,604.9 um2
+     - 13,604.9 um2
+   * - power on the workload, TT
+     - 66.1 mW
+     - 66.1 mW
+   * - IR drop, VDD
+     - 0.52%
+     - 0.48%
+
+The top (T28) was built against L14's views. Its tree stage gave +7.7 ps
+of setup (T26: -12.0 ps) with the port registers at -21.5 to +4.3 ps
+against the mean at SS, and global route -35.5 ps after repair (T26: +0.2
+ps). The run was stopped at the session's end in the top's build, so
+release 1.3 has no top sign-off, flat timing, view comparison or swap
+counts, and the comparison with release 1.2 for those figures waits for
+its next run. The run records give the first run (Release 1.3, first
+run), L14-F (the top's routed ECO tried on the lane) and the traces P1
+and K1 that preceded it.
 
 Release 1.2
 -----------
@@ -133,6 +239,38 @@ The other changes are these:
   global router, and hold after global route in shift fell to -788.7 ps
   (T24: -220.8 ps). The band is rounded up to whole track periods again
   (commit ba6eee4), so the outline and utilization stay release 1.1's.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The testbench runs twelve cases in 8.5 s of simulation, and the
+gate-level bench passes 24 of 24 on the lane's synthesized and final
+netlists (run L4). No surviving mutant was proved equivalent by a tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no test reaches it
+   * - lane
+     - ``u_array.loading[174]`` inverted
+     - the bit flips every cycle and its only reader samples it an even number of cycles after the write
+   * - lane
+     - bit 32 of ``lane_matrix`` entry 227
+     - m = 28 with r = 2 needs k = 11, which the ingress rejects
+   * - lane
+     - descriptor taken on every beat
+     - the top holds ``dist_exp`` for the whole vector
+   * - top
+     - ``occupancy[3]`` stuck at 0
+     - the egress FIFO holds at most seven tiles
+   * - top
+     - descriptor queue full at 6
+     - at most three descriptors are queued
+   * - top
+     - reset value of ``dist_last``
+     - read only with ``dist_valid``, low in reset
 
 Runs
 ~~~~

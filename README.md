@@ -10,7 +10,13 @@ egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
 and the adder-subtractor array.
 
-![routed top with its four lanes at 1,040 ps, run T26 (release 1.2)](runs/hru_final.png)
+![routed top at 1,040 ps, run T26 (release 1.2)](runs/hru_final.png)
+
+The routed top of release 1.2 (283.8 x 242.5 um), drawn from its closed
+database by scripts/flow/save_image.py: the four lanes in light blue, the
+four mask SRAMs in orange, the top's cells shaded green by density in the
+band along the north edge and the column west of the lanes, and the
+straps of the grid as VDD/VSS pairs (M7 red, M8 purple, M9 black).
 
 ## Current release
 
@@ -52,44 +58,51 @@ their typical-only model and are estimates.
 
 ## Open
 
+main is ahead of release 1.2 by the views of commit 361e171, the lane's
+port buffers at its pins and the top's port-register branch fed through
+repeaters. Its one release run so far (release 1.3's first run, commit
+b9ecc0d) failed at the lane and was stopped in the top's build, so main
+has not passed `make signoff`. signoff/pending lists:
+
 | item | figures | runs |
 |---|---|---|
-| view comparison, `view_timing` and `view_timing_eco` in signoff/pending | 521 pin checks more than 3 ps kinder at each stepping, worst +14.3 ps at `u_lane3/sum_data[23]` (FF setup) and +12.4 ps at `in_hdr[13]` (SS hold) | T26 and T26-ECO with L13 and L13-ECO |
-| views of commit 361e171, not in a release | 3 failing checks at each stepping, worst +3.4 ps at `u_lane1/sum_data[6]` (FF setup) | V4 |
-| top against those views, not signed off | final stage setup -57.1 ps (T26: -26.5 ps); routed ECO stopped at the session's end | T27 |
+| `hru_lane:electrical`, `hru_lane_1000:electrical` | 48 pins over the slew limit, all loads of one 89-load net (356.2 ps at SS against 320 ps, 174.0 ps in the placement estimate); 43 at 1,000 ps | L14, L14-ECO |
+| `view_timing`, `view_timing_eco` | the views of commit 361e171, on release 1.2's databases: 3 failing checks at each stepping, worst +3.4 ps at `u_lane1/sum_data[6]` (FF setup), a lane output whose driver stood 28.5 um inside the lane; not yet compared with the lane's port buffers at the pins | V4 |
+
+Release 1.2's own figures for the view comparison are 521 checks more
+than 3 ps kinder at each stepping, worst +14.3 ps at
+`u_lane3/sum_data[23]` (FF setup) and +12.4 ps at `in_hdr[13]` (SS hold)
+(T26 and T26-ECO with L13 and L13-ECO).
 
 ## Known weaknesses
 
-* The views are kinder than flat timing by up to 14.3 ps at a lane pin and
-  12.4 ps at a top port, against 3 ps. They lump the wire behind a clock
-  pin (lanes clocked about 4 ps late at SS), give an input one capacitance
-  for both analyses and leave the level's own wire out of the output arcs.
-  The integration notes give the margin for each pin group (Timing views).
-* Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52 ps.
-  The cause was not traced.
-
+* Release 1.2's views are kinder than flat timing by up to 14.3 ps at a
+  lane pin and 12.4 ps at a top port, against 3 ps. The integration notes
+  give the margin for each pin group (Timing views).
+* The lane has no repair after detailed routing. The top's routed ECO
+  script, tried on the lane, stopped on DRT-1231, and its retry does not
+  read the pin from the router's message, which holds only the code (run
+  L14-F).
+* Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52 ps,
+  because one port register's branch buffer drove it over an unbuffered
+  227 um clock wire (run K1). main feeds that branch through repeaters,
+  which brings the register from +20.7 to +6.1 ps at FF at the tree stage,
+  not yet signed off. `out_data[112]_reg` stays about 33 ps early at SS at
+  the tree stage, behind a distant-sink buffer.
+* The top's port buffers are placed by the placer: `in_hdr[13]`'s input
+  buffer stood 88.6 um from its pin in release 1.2, which makes its view
+  13.9 ps harsher than flat timing (run V4). Only the lane's are moved to
+  their pins.
 
 ## Verification
 
 The testbench (tb/hru_tb.sv) runs twelve cases on the RTL of both levels
-against the bit-exact model in model/, in 8.5 s of simulation, with the
-lanes tested in place as `dut.u_lane0` to `u_lane3`. The gate-level bench
-passes 24 of 24 on the lane's synthesized and final netlists (run L4). Not
+against the bit-exact model in model/, with the lanes tested in place. Not
 covered are the `test_mode` arm of `hru_reset_sync` and the `default` of
-the ingress's state case. No surviving mutant was proved equivalent by a
-tool:
-
-| level | mutant | why no test reaches it |
-|---|---|---|
-| lane | `u_array.loading[174]` inverted | the bit flips every cycle and its only reader samples it an even number of cycles after the write |
-| lane | bit 32 of `lane_matrix` entry 227 | m = 28 with r = 2 needs k = 11, which the ingress rejects |
-| lane | descriptor taken on every beat | the top holds `dist_exp` for the whole vector |
-| top | `occupancy[3]` stuck at 0 | the egress FIFO holds at most seven tiles |
-| top | descriptor queue full at 6 | at most three descriptors are queued |
-| top | reset value of `dist_last` | read only with `dist_valid`, low in reset |
-
-The RTL is frozen at commit 9520000. A change to rtl/ needs a reason from a
-report, a review or a failing test, given in its commit message.
+the ingress's state case. Six mutants survive, none proved equivalent by a
+tool; the release document lists them (Release 1.2, Surviving mutants).
+The RTL is frozen at commit 9520000, and a change to rtl/ needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 ## Own checks
 
@@ -134,13 +147,11 @@ and `make -n` agree with make.
 
 ## Repository
 
-| folder | contents |
-|---|---|
-| rtl | SystemVerilog by level (common, lane, top); SRAMs, clock gates and synchronizers behind `hru_sram_256x64`, `hru_clock_gate`, `hru_sync`, `hru_reset_sync` |
-| model, tb, tests | the reference model, the testbench and its cases (tests/cases/generate.py), the four-state benches, the checks' tests |
-| constraints, flow, eco | SDC by level and mode (`func`, `shift`); the Tcl flow, per level up to the clock tree and shared from routing on; the routed ECO (`route_fix.tcl`, slew buffers and hold delay cells) and the Vt-swap ECO (`timing_swap.tcl`) |
-| scripts, signoff | scan stitching, views, checks, CI and sign-off drivers; the sign-off configurations of both steppings, the locked limits and signoff/pending |
-| runs | run records, runs/signoff.csv and layout pictures |
+rtl/ holds the SystemVerilog by level, model/ and tb/ the reference model
+and the testbench, constraints/ the SDC by level and mode, flow/ and eco/
+the Tcl flow and the two ECO scripts, scripts/ the views, checks and
+drivers, signoff/ the sign-off configurations and signoff/pending, and
+runs/ the run records and pictures.
 
 ## Documents
 
