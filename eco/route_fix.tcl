@@ -423,11 +423,16 @@ global_route -end_incremental -congestion_report_file [report_path $eco_dir/${ec
 # detailed route
 # On a routed database the router can stop with DRT-1231, a pin without an
 # access point, on a net that the ECO left alone. The wires of that pin's
-# cell are then taken up too and the route is run again.
+# cell are then taken up too and the route is run again. The error that
+# the command returns holds only the code, so the pin is read from the
+# router's own report, which is captured as it is printed.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [report_path $eco_dir/${eco_name}_route_drc.rpt] \
-      -droute_end_iter 64 -verbose 1} message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [report_path $eco_dir/${eco_name}_route_drc.rpt] \
+      -droute_end_iter 64 -verbose 1} message]
+  set router_report [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$message\n$router_report" -> inst_name]} {
     error "detailed route stopped: $message"
   }
   set inst [$block findInst $inst_name]
