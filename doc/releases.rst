@@ -186,8 +186,11 @@ figures moved as follows.
 
 The top (T28) was built against L14's views. Its tree stage gave +7.7 ps
 of setup (T26: -12.0 ps) with the port registers at -21.5 to +4.3 ps
-against the mean at SS, and global route -35.5 ps after repair (T26: +0.2
-ps). The run was stopped at the session's end in the top's build, so
+against the mean at SS, global route -35.5 ps after repair (T26: +0.2
+ps) and the final stage -75.2 ps (T26: -26.5 ps), on the mask write
+handshake from the ring clock, where two of the ring clock's hold delay
+cells sit. Its routed ECO (29 slew nets, 23 hold inputs) was in its
+detailed route when the run was stopped at the session's end, so
 release 1.3 has no top sign-off, flat timing, view comparison or swap
 counts, and the comparison with release 1.2 for those figures waits for
 its next run. The run records give the first run (Release 1.3, first

@@ -80,9 +80,13 @@ than 3 ps kinder at each stepping, worst +14.3 ps at
   lane pin and 12.4 ps at a top port, against 3 ps. The integration notes
   give the margin for each pin group (Timing views).
 * The lane has no repair after detailed routing. The top's routed ECO
-  script, tried on the lane, stopped on DRT-1231, and its retry does not
-  read the pin from the router's message, which holds only the code (run
-  L14-F).
+  script, tried on the lane, stopped on DRT-1231, because its retry could
+  not read the pin from the router's message. Commit 2c8b435 reads it from
+  the router's report, and the retry then ran, but that run was not
+  finished (run L14-F).
+* The top built against main's lane views (T28) ended its final stage at
+  -75.2 ps of setup on the ring clock's mask write handshake, where two
+  hold delay cells sit; its routed ECO did not finish in the run.
 * Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52 ps,
   because one port register's branch buffer drove it over an unbuffered
   227 um clock wire (run K1). main feeds that branch through repeaters,
