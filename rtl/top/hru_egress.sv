@@ -25,6 +25,10 @@ module hru_egress (
   logic         take;
   logic         transfer;
   logic [139:0] head;
+  logic         valid;
+  logic         last;
+  logic [10:0]  tile_address;
+  logic [127:0] data;
 
   // input stage on the read-side clock
   always_ff @(posedge read_clk) begin
@@ -51,28 +55,35 @@ module hru_egress (
   // output register
   assign head = entry[read_pointer[2:0]];
   assign transfer = out_valid && out_ready;
-  assign take = occupancy != 4'd0 && (!out_valid || out_ready);
+  assign take = occupancy != 4'd0 && (!valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 4'd0;
-      out_valid <= 1'b0;
-      out_last <= 1'b0;
-      out_addr <= 11'd0;
-      out_data <= '0;
+      valid <= 1'b0;
+      last <= 1'b0;
+      tile_address <= 11'd0;
+      data <= '0;
     end else if (take) begin
       read_pointer <= read_pointer + 4'd1;
-      out_valid <= 1'b1;
-      out_last <= head[139];
-      out_addr <= head[138:128];
-      out_data <= head[127:0];
+      valid <= 1'b1;
+      last <= head[139];
+      tile_address <= head[138:128];
+      data <= head[127:0];
     end else if (transfer) begin
-      out_valid <= 1'b0;
-      out_last <= 1'b0;
-      out_addr <= 11'd0;
-      out_data <= '0;
+      valid <= 1'b0;
+      last <= 1'b0;
+      tile_address <= 11'd0;
+      data <= '0;
     end
   end
+
+  // the registers clear one edge after the reset is asserted, so the ports
+  // are held low by the reset itself, to avoid handing out a tile at that edge
+  assign out_valid = valid && !rst;
+  assign out_last = last && !rst;
+  assign out_addr = rst ? 11'd0 : tile_address;
+  assign out_data = rst ? '0 : data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,7 +93,7 @@ module hru_egress (
     end
   end
 
-  assign busy = occupancy != 4'd0 || out_valid;
+  assign busy = occupancy != 4'd0 || valid;
 
   assert property (@(posedge clk) disable iff (rst) occupancy <= 4'd8);
 

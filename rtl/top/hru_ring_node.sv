@@ -47,6 +47,8 @@ module hru_ring_node (
 
   logic        outstanding;
   logic        result_valid;
+  logic [5:0]  result_age;
+  logic        result_kept;
   logic [1:0]  result_status;
   logic [15:0] result_data;
 
@@ -98,7 +100,7 @@ module hru_ring_node (
   // the toggles differ after a ring reset until the core has answered the
   // request it was given before, so no new request may start until then
   assign handshake_busy = outstanding || req_toggle != ack_seen || core_reset_seen;
-  assign start = request_local && !result_match && !handshake_busy && !ring_rst;
+  assign start = request_local && !result_match && !handshake_busy && !result_kept && !ring_rst;
   assign complete = outstanding && req_toggle == ack_seen;
   assign answer_status = result_match ? result_status : STATUS_BUSY;
 
@@ -179,5 +181,22 @@ module hru_ring_node (
       result_data <= resp_data;
     end
   end
+
+  // result kept for its own request
+  // other requests are answered busy for the first 63 cycles of a new
+  // result, so that its own request can come round and collect it. After
+  // that a new request may drop it, because a result that nobody collects
+  // (that of a copy sent after its done) would otherwise block the node.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      result_age <= 6'h3f;
+    end else if (complete) begin
+      result_age <= 6'd0;
+    end else if (result_age != 6'h3f) begin
+      result_age <= result_age + 6'd1;
+    end
+  end
+
+  assign result_kept = result_valid && result_age != 6'h3f;
 
 endmodule

@@ -17,6 +17,7 @@ module hru_skid_buffer #(
   logic [1:0]       fill;
   logic [1:0]       fill_next;
   logic             push;
+  logic             ready;
 
   assign push = in_valid && in_ready;
   assign fill_next = fill + 2'(push) - 2'(pop);
@@ -32,14 +33,18 @@ module hru_skid_buffer #(
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       fill <= 2'd0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       fill <= fill_next;
-      in_ready <= fill_next != 2'd2;
+      ready <= fill_next != 2'd2;
     end
   end
+
+  // the register clears one edge after the reset is asserted, so the port is
+  // held low by the reset itself, to avoid taking a beat at that edge
+  assign in_ready = ready && !rst;
 
   assign head_valid = fill != 2'd0;
   assign head_data = entry[read_pointer];
