@@ -395,8 +395,9 @@ Hold at every port is met with an outside delay of zero.
 Resets
 ------
 
-Both resets are synchronous to their own clock, active low, and must last at
-least 8 cycles of ``clk`` and 4 of ``ring_clk``, with both clocks running.
+Both resets are synchronous to their own clock and active low. Each reset
+must last at least 8 cycles of ``clk`` and at least 4 cycles of
+``ring_clk``, with both clocks running.
 Each enters only the first stage of its two-stage synchronizer. No port
 takes a transfer while the logic behind it is in reset, and ``in_ready`` and
 ``out_valid`` stay low for three cycles after ``rst_n`` rises. The order of

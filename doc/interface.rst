@@ -35,7 +35,7 @@ Input stream
      - header, read on a beat with ``in_first``
 
 A beat is transferred at a rising edge of ``clk`` with ``in_valid`` and
-``in_ready`` both high. ``in_ready`` comes from a register and does not depend
+``in_ready`` both high. ``in_ready`` comes from registers and does not depend
 on ``in_valid`` in the same cycle.
 
 .. list-table:: Header fields
@@ -67,10 +67,12 @@ STATUS.
      - action
      - error bit
    * - header outside the legal sizes
-     - beats consumed up to ``in_last``, no output
+     - beats consumed up to ``in_last``, no output. The vector does not open,
+       so it sets neither bit 3 of STATUS nor its slot's busy bit
      - header
    * - ``in_last`` before beat n/8
-     - vector discarded, no output
+     - vector discarded, no output. The ingress pads the vector to its
+       header's length, so it holds the ingress as long as a whole vector
      - length
    * - no ``in_last`` on beat n/8
      - vector discarded, no output, beats consumed up to ``in_last``
@@ -151,28 +153,41 @@ a cycle with ``ring_in_valid`` low, or after a complete packet, is flit 0.
    * - 11:10
      - kind: 0 read request, 1 write request, 2 response, 3 reserved
    * - 9:8
-     - status in a response: 0 done, 1 busy, 2 error
+     - status in a response (0 done, 1 busy, 2 error), 0 in a request and
+       ignored by the unit
    * - 7:0
      - register address
 
-Flit 1 holds the write data, or the read data in a response (zero for a
-busy or error response and for a write). ``ring_out_data`` is zero in a cycle
-with ``ring_out_valid`` low.
+Flit 1 holds the write data in a write request and zero in a read request,
+and the read data in a response (zero for a busy or error response and for a
+write). ``ring_out_data`` is zero in a cycle with ``ring_out_valid`` low.
 
 A node passes every packet on two cycles later. A request with a hop count
 other than zero leaves with the count less one. A request with a hop count
-of zero is for this unit and leaves as a response, in place:
+of zero is for this unit and leaves as a response, in place, with its hop
+count of zero:
 
 * If a finished result is held for a request of the same kind, address and
   data, the response carries it (done or error, with read data) and the
   result is cleared.
-* Otherwise, if a request is outstanding or the core is in reset, the
-  response is busy and nothing else happens.
-* Otherwise the request is started in the core, any older result is dropped,
+* Otherwise, if a request is outstanding, the core is in reset or the held
+  result is still kept, the response is busy and nothing else happens.
+* Otherwise the request is started in the core, any held result is dropped,
   and the response is busy.
 
-The ring master repeats a request until it gets done or error. Responses and
-reserved packets pass unchanged.
+Responses and reserved packets pass unchanged.
+
+A new result is kept from other requests for 63 cycles of ``ring_clk``. A
+request arrives at the edge of ``ring_clk`` that samples its flit 1. With
+the edge at which the node stores the result as edge 0, a request that
+arrives at edges 1 to 63 and does not match the result is answered busy and
+is not started. From edge 64 on a request may start and drop the result.
+
+The ring master repeats a request until it gets done or error. A repeat that
+arrives at edges 1 to 64 always collects the result, and a later one only if
+no other request for this unit has started in between. Every request
+therefore completes when the master's copies of it arrive at the node at
+most 64 cycles apart.
 
 A request crosses to ``clk`` by a toggle handshake through ``hru_sync``, with
 its kind, address and data held stable until acknowledged, and the result
@@ -197,11 +212,13 @@ Registers
      - STATUS
      - read, write 1 to clear bits 2:0
      - bit 0 header error, bit 1 length error, bit 2 framing error, bit 3 a
-       vector is in the unit, bits 7:4 slot busy
+       vector is in the unit, bits 7:4 slot busy. Bits 15:8 read as zero,
+       and writes to them are ignored
    * - 0x02
      - MASK_ADDR
      - read, write
-     - bits 9:8 slot, bits 7:0 word
+     - bits 9:8 slot, bits 7:0 word. Bits 15:10 read as zero, and writes
+       to them are ignored
    * - 0x03 to 0x06
      - MASK_DATA0 to MASK_DATA3
      - read, write
@@ -225,7 +242,9 @@ busy flags of the ingress, the descriptor queue, the cross-lane butterfly,
 the scaling pipeline and the egress, registered once. A vector opens in the
 cycle after its first beat is taken, or later while a mask write to its
 slot is being made, so a read in that interval can return 0 although the
-first beat has been taken.
+first beat has been taken. A discarded vector has no last tile, and bit 3
+stays set for it until the lanes have freed its buffer set. The beats that
+the ingress consumes after beat n/8 of an over-long vector do not set it.
 
 Other ports
 -----------
@@ -289,8 +308,11 @@ Requests that meet
      - busy, and no register changes
    * - a ring request while another is outstanding
      - busy, and the outstanding request is kept
+   * - a ring request in the first 63 cycles of another's result
+     - busy, and the result is kept
    * - a repeated request after its result was delivered
-     - started again as a new request
+     - started again as a new request. If nobody collects its result, that
+       result keeps other requests out for at most 63 ring cycles
    * - ``out_ready`` low for any number of cycles
      - tiles wait in the egress, the global hold stops the read side of
        every lane and the top, and the input keeps flowing until both
@@ -306,28 +328,37 @@ Requests that meet
 Resets at the ports
 -------------------
 
-Both resets are synchronous to their own clock and must last at least 8
-cycles of ``clk`` and 4 of ``ring_clk``, with both clocks running.
+Both resets are synchronous to their own clock. Each reset must last at
+least 8 cycles of ``clk`` and at least 4 cycles of ``ring_clk``, with both
+clocks running.
 
-While ``rst_n`` is low and for three cycles after it rises, ``in_ready`` and
-``out_valid`` are low. Vectors in flight are lost, and STATUS, MASK_ADDR,
-MASK_DATA0 to MASK_DATA3 and VECTOR_COUNT return to zero. After the reset the
-ingress waits for a beat with ``in_first``, so a vector that starts in the
-first cycle in which ``in_ready`` is high is taken whole. The remaining beats
-of a vector that the reset interrupted are dropped, each setting the framing
-error. The ring node
-answers busy to a request for this unit while it sees the core reset. A
-request that the core had not carried out before the reset is answered busy
-and is not carried out. One that it had carried out keeps its result, so it is
-never carried out twice. Mask contents are kept.
+The ports still work at the first two rising edges of ``clk`` that sample
+``rst_n`` low. A beat taken at either edge is lost with the vector in
+flight, and a tile handed out at either edge is a true tile of its vector,
+whose remaining tiles are lost. From the third such edge until three cycles
+after ``rst_n`` rises, ``in_ready`` and ``out_valid`` are low, so no beat is
+taken and no tile handed out. Vectors in flight are lost, and STATUS,
+MASK_ADDR, MASK_DATA0 to MASK_DATA3 and VECTOR_COUNT return to zero. After
+the reset the ingress waits for a beat with ``in_first``, so a vector that
+starts in the first cycle in which ``in_ready`` is high is taken whole. The
+remaining beats of a vector that the reset interrupted are dropped, each
+setting the framing error. The ring node starts no request while it sees the
+core reset. A request that the core had not carried out before the reset is
+answered busy and is not carried out. One that it had carried out keeps its
+result, and the result's 63 cycles run on through the reset, so the request
+is never carried out twice. Mask contents are kept.
 
-While ``ring_rst_n`` is low and for two cycles of ``ring_clk`` after it
-rises, ``ring_out_valid`` is low and flits that arrive are lost. After that the
-node takes no flit until it has seen a cycle with ``ring_in_valid`` low (the
-last of those two cycles counts), so a packet is passed on whole or not at
-all. The ring node drops its outstanding request and any held result,
-and starts no new request until the core has answered the one it was given
-before. The core answers busy, and carries out nothing, while it sees the ring
-reset. The core's registers, both streams and the masks are not affected. The
-first request after the reset is taken as new, so a write that was cut by the
+The node still runs at the first two edges of ``ring_clk`` that sample
+``ring_rst_n`` low, so ``ring_out_valid`` can be high at them with flits
+that the node took before the first. From the third such edge until two
+cycles after ``ring_rst_n`` rises, ``ring_out_valid`` is low. Flits that
+arrive from the first such edge until two cycles after the rise are lost.
+After that the node takes no flit until it has seen a cycle with
+``ring_in_valid`` low (the last of those two cycles counts), so a packet is
+passed on whole or not at all. The ring node drops its outstanding request
+and any held result, which then keeps no request out, and starts no new
+request until the core has answered the one it was given before. The core
+answers busy, and carries out nothing, while it sees the ring reset. The
+core's registers, both streams and the masks are not affected. The first
+request after the reset is taken as new, so a write that was cut by the
 reset may be carried out again when the ring master repeats it.

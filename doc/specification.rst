@@ -11,7 +11,7 @@ where H_m is a stored Hadamard matrix of order m = 1, 12, 20 or 28, H_p is the
 Sylvester Hadamard matrix of order p = 2^k, and D is the diagonal sign mask
 held in the vector's mask slot. Element x[i·p + j] is row i, column j of an
 m × p matrix X, so the result is H_m · X · H_p, scaled and rounded to BF16.
-The unit sustains eight elements a cycle in and out at 1 GHz.
+The input and output ports carry eight elements a cycle at 1 GHz.
 
 The unit has two levels. The top, ``hru``, holds the ingress, the mask store,
 the cross-lane radix-4 butterfly, scaling and rounding, the egress, the global
@@ -178,9 +178,9 @@ mask is applied (see Sign mask), with sh = B - E:
    * - sh ≥ 9
      - 0
 
-The shift rounds half away from zero, because it rounds the magnitude. v is
--|v| when s = 1 and |v| otherwise, so v lies in -255 to 255 and represents
-x · 2^(134 - B).
+The first row that matches applies. The shift rounds half away from zero,
+because it rounds the magnitude. v is -|v| when s = 1 and |v| otherwise, so
+v lies in -255 to 255 and represents x · 2^(134 - B).
 
 Butterfly
 ~~~~~~~~~
@@ -297,8 +297,10 @@ The delay lines advance only on beats. After the last beat of a vector the
 ingress sends max(0, C/2 - 1) flush beats (``dist_flush``), which carry no data and
 move the end of the vector out of the butterfly, and only then opens the next
 vector. A vector of n elements therefore occupies the lanes' write side for
-n/8 + max(0, C/2 - 1) cycles. The largest vector (28 × 512, C = 128) takes 1,855
-cycles.
+n/8 + max(0, C/2 - 1) cycles. Opening a vector takes the ingress one cycle
+more and fetching its first mask word three, so back to back, with
+``out_ready`` high, a vector with C = 128 takes n/8 + 67 cycles (1,859 for
+28 × 512). The rate of vectors with C < 128 is not specified.
 
 Buffer
 ~~~~~~
@@ -354,7 +356,10 @@ come from ``lane_matrix``, a constant table of H_m ⊗ H_{2^r} with
 Lane ports
 ~~~~~~~~~~
 
-All lane inputs and outputs are registered inside the lane.
+Every lane input but ``hold`` and ``scan_en``, and every output, is
+registered inside the lane. ``hold`` drives the read side's clock-gate
+enables, so the read side stops at the edge that samples it high. The lane
+does not use ``dist_flush``.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +407,7 @@ All lane inputs and outputs are registered inside the lane.
    * - ``dist_m``, ``dist_k``, ``dist_exp``
      - 2, 4, 8
      - in
-     - descriptor
+     - descriptor, read only on the beat with ``dist_first``
    * - ``sum_valid``
      - 1
      - out
@@ -418,7 +423,8 @@ All lane inputs and outputs are registered inside the lane.
    * - ``sum_done``
      - 1
      - out
-     - a buffer set has been read or dropped and is free
+     - a buffer set has been read or dropped and is free, high for one
+       read-side cycle, so it stays high while ``hold`` is high
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 4, 4
      - in, in, out
@@ -613,7 +619,7 @@ rest.
      - central strip 27.9 um, north block 44.4 um
      - at most 13,700 um2
    * - ``hru``
-     - 1.13 (run T9: 6,284 um2 to 6,700 um2 at the tree, before delay and hold cells; run T18: 4,669 um2 to 5,259 um2 final, 1.126)
+     - 1.115 (run T24: 44.6% to 49.7% of the free area)
      - 283.824 x 242.460 um (1.17:1), 68,816 um2 (release 1.0.1: 283.824 x 253.260 um, 1.12:1, 71,881 um2)
      - band 21.1 um (release 1.0.1: 31.9 um), west column 28.9 um with a 10 um strip, channels 1.728 um
      - at most 72,600 um2

@@ -3,8 +3,8 @@
 Pyrenees-HRU is the four-lane Hadamard rotation unit of an LLM inference
 accelerator, in ASAP7. It rotates BF16 activation vectors of m·2^k elements
 (m = 1, 12, 20 or 28, up to 14,336 elements) by a stored Hadamard matrix, a
-power-of-two butterfly and a random sign mask, scaled to unit norm, at eight
-elements a cycle. The top `hru` holds the ingress, the mask store (four
+power-of-two butterfly and a random sign mask, scaled to unit norm, with ports
+of eight elements a cycle. The top `hru` holds the ingress, the mask store (four
 SRAMs), the cross-lane radix-4 butterfly, scaling and BF16 rounding, the
 egress and the register ring. Four hardened lanes `hru_lane` (eight SRAMs
 each) hold the conversion, the streaming butterfly, the ping-pong bank buffer
