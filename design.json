@@ -70,8 +70,8 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=errors",
-      "+test=ring",
-      "+test=reset_core",
+      "+test=ring +then=ring_pair",
+      "+test=reset_core +then=reset_edges",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=errors +seed=2 +flow=random",

@@ -494,16 +494,45 @@ module hru_tb;
   end
 
   // core quiet during and after reset
+  // the core's registers see the reset from the second edge that samples
+  // rst_n low, so both ports must be low from the third edge on
 
   always @(negedge clk) begin
-    if (stream_checks_on && core_quiet_samples > 0) begin
+    if (stream_checks_on && (core_quiet_samples > 0 || (!rst_n && core_low_clk >= 2))) begin
       if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
         fail($sformatf("in_ready %b out_valid %b during or just after core reset", in_ready, out_valid));
       end
-      core_quiet_samples--;
+      if (core_quiet_samples > 0) begin
+        core_quiet_samples--;
+      end
     end
     if (core_reset_recent > 0 && rst_n) begin
       core_reset_recent--;
+    end
+  end
+
+  // transfers at the edges of a core reset
+  // sampled a quarter cycle after the falling edge, once in_valid and out_ready are set
+
+  int reset_edge_beats;
+  int reset_edge_tiles;
+
+  always @(negedge clk) begin
+    int edge_number;
+    #(clk_period / 4);
+    if (stream_checks_on && !rst_n) begin
+      edge_number = core_low_clk + 1;
+      if (edge_number >= 3) begin
+        if (in_valid === 1'b1 && in_ready !== 1'b0) begin
+          fail($sformatf("beat taken at edge %0d of a core reset", edge_number));
+        end
+        if (out_valid !== 1'b0 && out_ready === 1'b1) begin
+          fail($sformatf("tile handed out at edge %0d of a core reset", edge_number));
+        end
+      end else begin
+        reset_edge_beats += in_valid === 1'b1 && in_ready === 1'b1 ? 1 : 0;
+        reset_edge_tiles += out_valid === 1'b1 && out_ready === 1'b1 ? 1 : 0;
+      end
     end
   end
 
@@ -969,6 +998,10 @@ module hru_tb;
       reset_both_hook(tag);
     end else if (test_name == "random") begin
       random_hook(tag, payload);
+    end else if (test_name == "ring_pair") begin
+      ring_pair_hook(tag);
+    end else if (test_name == "reset_edges") begin
+      reset_edges_hook(tag, payload);
     end
   endtask
 
@@ -1396,6 +1429,283 @@ module hru_tb;
     endcase
   endtask
 
+  // ring requests that meet
+  // packets are sent at set ring cycles and their answers taken in order
+
+  localparam int SCHEDULE_DEPTH = 4;
+  localparam int PAIR_PERIOD = 20;
+  localparam int PAIR_SENDS = 10;
+  localparam int RESULT_KEPT = 63;
+  localparam int PROBE_TRIALS = 24;
+  localparam int PROBE_LONGEST = 9;
+
+  longint ring_edges;
+  int schedule_count;
+  longint schedule_due [0:SCHEDULE_DEPTH-1];
+  logic [7:0] schedule_address [0:SCHEDULE_DEPTH-1];
+  logic [1:0] schedule_status [0:SCHEDULE_DEPTH-1];
+  logic [15:0] schedule_data [0:SCHEDULE_DEPTH-1];
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
+  function automatic void schedule_read(input longint due, input logic [7:0] address);
+    schedule_due[schedule_count] = due;
+    schedule_address[schedule_count] = address;
+    schedule_count++;
+  endfunction
+
+  // the head of a packet goes out at the falling edge after rising edge
+  // schedule_due, and packets must start two cycles apart or more
+  task automatic ring_schedule();
+    int sent;
+    int answers;
+    int responses;
+    bit second;
+    longint deadline;
+    sent = 0;
+    answers = 0;
+    second = 0;
+    responses = response_count;
+    deadline = schedule_due[schedule_count - 1] + 8;
+    @(negedge ring_clk);
+    while (answers < schedule_count) begin
+      if (second) begin
+        ring_in_data = 16'h0;
+        second = 0;
+        sent++;
+      end else if (sent < schedule_count && ring_edges >= schedule_due[sent]) begin
+        if (ring_edges > schedule_due[sent]) begin
+          fail($sformatf("ring packet due at cycle %0d sent at %0d", schedule_due[sent], ring_edges));
+        end
+        ring_in_valid = 1;
+        ring_in_data = {4'd0, RING_READ, 2'd0, schedule_address[sent]};
+        second = 1;
+      end else begin
+        ring_in_valid = 0;
+        ring_in_data = 16'(random32());
+      end
+      #(ring_period / 16);
+      if (response_count != responses) begin
+        schedule_status[answers] = response_status;
+        schedule_data[answers] = response_data;
+        answers++;
+        responses = response_count;
+        last_progress = cycle;
+      end
+      if (ring_edges > deadline) begin
+        fail("scheduled ring request got no answer");
+        ring_in_valid = 0;
+        schedule_count = 0;
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    schedule_count = 0;
+  endtask
+
+  // reads of MASK_DATA0 and MASK_DATA1 every PAIR_PERIOD cycles, half a period
+  // apart, each sent again while busy and done within PAIR_SENDS sends
+  task automatic ring_pair_period();
+    logic [7:0] address;
+    int request;
+    int sends [0:1];
+    bit done [0:1];
+    longint base;
+
+    expect_write(REG_MASK_DATA0, 16'h1234, STATUS_DONE);
+    expect_write(REG_MASK_DATA0 + 8'd1, 16'h5678, STATUS_DONE);
+    for (int j = 0; j < 2; j++) begin
+      sends[j] = 0;
+      done[j] = 0;
+    end
+
+    base = ring_edges + 4;
+    for (int slot = 0; slot < 2 * PAIR_SENDS; slot++) begin
+      request = slot % 2;
+      if (!done[request]) begin
+        address = REG_MASK_DATA0 + 8'(request);
+        schedule_read(base + slot * PAIR_PERIOD / 2, address);
+        ring_schedule();
+        sends[request]++;
+        if (schedule_status[0] == STATUS_DONE) begin
+          done[request] = 1;
+          if (schedule_data[0] !== mask_data_model[request]) begin
+            fail($sformatf("read of MASK_DATA%0d in a pair: data %h, expected %h", request, schedule_data[0],
+                           mask_data_model[request]));
+          end
+        end else if (schedule_status[0] != STATUS_BUSY) begin
+          fail($sformatf("read of MASK_DATA%0d in a pair: status %0d", request, schedule_status[0]));
+        end
+      end
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      if (!done[j]) begin
+        fail($sformatf("read of MASK_DATA%0d in a pair, sent every %0d ring cycles, still busy after %0d sends", j,
+                       PAIR_PERIOD, sends[j]));
+      end else begin
+        $display("read of MASK_DATA%0d in a pair done at send %0d", j, sends[j]);
+      end
+    end
+  endtask
+
+  // a read of MASK_DATA0 sent again after its done leaves a result that nobody collects
+  task automatic ring_kept_result();
+    int first_done;
+    int last_busy;
+    int offset;
+    int early;
+    int late;
+    bit started;
+    longint start;
+
+    // answer time, as the first repeat that collects the result
+    first_done = PROBE_LONGEST + 1;
+    last_busy = 0;
+    for (int trial = 0; trial < PROBE_TRIALS; trial++) begin
+      offset = 2 + trial % (PROBE_LONGEST - 1);
+      start = ring_edges + 3;
+      schedule_read(start, REG_MASK_DATA0);
+      schedule_read(start + offset, REG_MASK_DATA0);
+      ring_schedule();
+      if (schedule_status[0] != STATUS_BUSY) begin
+        fail($sformatf("read of MASK_DATA0 after its done was not started again: status %0d", schedule_status[0]));
+      end
+      if (schedule_status[1] == STATUS_DONE) begin
+        first_done = offset < first_done ? offset : first_done;
+        if (schedule_data[1] !== mask_data_model[0]) begin
+          fail($sformatf("read of MASK_DATA0 collected %h, expected %h", schedule_data[1], mask_data_model[0]));
+        end
+      end else begin
+        last_busy = offset > last_busy ? offset : last_busy;
+        expect_read(REG_MASK_DATA0, mask_data_model[0]);
+      end
+    end
+    if (first_done > PROBE_LONGEST) begin
+      fail($sformatf("no repeat within %0d ring cycles collected its result", PROBE_LONGEST));
+      return;
+    end
+    early = first_done < last_busy + 1 ? first_done : last_busy + 1;
+    late = first_done > last_busy + 1 ? first_done : last_busy + 1;
+    $display("a repeat collects its result from %0d to %0d ring cycles after the request", early, late);
+
+    // a read of MASK_DATA1 is answered busy and not started for RESULT_KEPT
+    // cycles from the first cycle in which the result could be collected, and
+    // started after that, within the spread of the answer time
+    for (int delay = early + 2; delay <= late + RESULT_KEPT + 3; delay++) begin
+      // every eighth delay until a few cycles before the bound, then each one
+      if (delay < early + RESULT_KEPT - 4 && (delay - early) % 8 != 2) begin
+        continue;
+      end
+      start = ring_edges + 3;
+      schedule_read(start, REG_MASK_DATA0);
+      schedule_read(start + delay, REG_MASK_DATA0 + 8'd1);
+      schedule_read(start + delay + PROBE_LONGEST + 3, REG_MASK_DATA0 + 8'd1);
+      ring_schedule();
+      if (schedule_status[0] != STATUS_BUSY || schedule_status[1] != STATUS_BUSY) begin
+        fail($sformatf("reads of MASK_DATA0 and MASK_DATA1 answered %0d and %0d, expected busy", schedule_status[0],
+                       schedule_status[1]));
+      end
+      started = schedule_status[2] == STATUS_DONE;
+      $display("read of MASK_DATA1 %0d cycles after the result's request: %0s", delay,
+               started ? "started" : "busy, not started");
+      if (started && delay < early + RESULT_KEPT) begin
+        fail($sformatf("read of MASK_DATA1 started %0d cycles after a read whose result was still kept", delay));
+      end
+      if (!started && delay >= late + RESULT_KEPT) begin
+        fail($sformatf("read of MASK_DATA1 not started %0d cycles after a read whose result nobody collects", delay));
+      end
+      if (started) begin
+        if (schedule_data[2] !== mask_data_model[1]) begin
+          fail($sformatf("read of MASK_DATA1 collected %h, expected %h", schedule_data[2], mask_data_model[1]));
+        end
+      end else begin
+        expect_read(REG_MASK_DATA0 + 8'd1, mask_data_model[1]);
+      end
+    end
+  endtask
+
+  task automatic ring_pair_hook(input int tag);
+    case (tag)
+      1: ring_pair_period();
+      2: ring_kept_result();
+      default: ;
+    endcase
+  endtask
+
+  // core resets under traffic
+  // each reset falls where a beat is offered and a tile waits with out_ready
+  // high, at or after a tile of the round's first vector or a beat of its second
+
+  localparam int RESET_POINT_LIMIT = 20000;
+  localparam int EDGE_RESETS = 16;
+
+  int edge_resets;
+  int resets_with_beat;
+  int resets_with_tile;
+
+  function automatic bit reset_point_reached(input int first, input logic [63:0] payload);
+    int point;
+    int second;
+    point = int'(payload[7:0]);
+    second = first + record_length(first);
+    if (payload[24]) begin
+      return expected.size() > 0
+             && (expected[0].record > first || (expected[0].record == first && expect_address >= point));
+    end
+    return drive_record > second || (drive_record == second && drive_beat >= point);
+  endfunction
+
+  task automatic reset_edges_hook(input int tag, input logic [63:0] payload);
+    int waited;
+    int first;
+    case (tag)
+      1: begin
+        if (drive_record < 0 && stream_queue.size() == 0) begin
+          fail("no traffic for a core reset");
+          return;
+        end
+        waited = 0;
+        first = drive_record >= 0 ? drive_record : stream_queue[0];
+        while (!reset_point_reached(first, payload)) begin
+          @(negedge clk);
+          waited++;
+          if (waited == RESET_POINT_LIMIT) begin
+            fail("reset point in the traffic not reached");
+            break;
+          end
+        end
+        repeat (int'(payload[15:8])) @(negedge clk);
+        while (!(in_ready === 1'b1 && out_valid === 1'b1 && drive_record >= 0)) begin
+          @(negedge clk);
+          waited++;
+          if (waited >= RESET_POINT_LIMIT) begin
+            fail("no cycle with a beat offered and a tile waiting");
+            break;
+          end
+        end
+        reset_edge_beats = 0;
+        reset_edge_tiles = 0;
+        core_reset(4 + int'(payload[19:16]));
+        edge_resets++;
+        resets_with_beat += reset_edge_beats > 0 ? 1 : 0;
+        resets_with_tile += reset_edge_tiles > 0 ? 1 : 0;
+      end
+      2: begin
+        $display("%0d core resets under traffic: a beat taken at their first two edges in %0d, a tile in %0d",
+                 edge_resets, resets_with_beat, resets_with_tile);
+        if (edge_resets < EDGE_RESETS || 4 * resets_with_beat < 3 * edge_resets
+            || 4 * resets_with_tile < 3 * edge_resets) begin
+          fail("too few core resets met traffic at their first two edges");
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   // main sequence
 
   task automatic run_records();
@@ -1426,8 +1736,72 @@ module hru_tb;
     end
   endtask
 
-  initial begin
+  // case setup and end
+
+  task automatic load_case();
     bit slow_ring;
+    slow_ring = test_name == "workload" || test_name == "reset_core" || test_name == "reset_ring"
+                || test_name == "reset_both" || test_name == "ring_pair" || test_name == "reset_edges";
+    ring_period = slow_ring ? 10.0 : 2.1;
+    in_policy = test_name == "stalls" || test_name == "reset_ring" || test_name == "reset_both"
+                || test_name == "random" || flow_name == "random" ? 1 : 0;
+    out_policy = in_policy;
+    in_mode_left = 0;
+    out_mode_left = 0;
+    vectors_checked = 0;
+    tiles_checked = 0;
+    stream_start = 0;
+    stream_end = 0;
+    for (int g = 0; g < 256; g++) begin
+      group_interval_sum[g] = 0;
+      group_intervals[g] = 0;
+      group_last_beats[g] = 0;
+      group_columns[g] = 1;
+    end
+    $display("test %s seed %0d clk %.3f ns ring_clk %.3f ns", test_name, seed, clk_period, ring_period);
+
+    for (int j = 0; j < CASE_DEPTH; j++) begin
+      case_words[j] = 0;
+    end
+    $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
+    if (record_kind(0) == KIND_END) begin
+      fail($sformatf("no case file for test %s", test_name));
+      finish_run();
+    end
+  endtask
+
+  task automatic run_case();
+    run_records();
+    wait_drained();
+    check_idle_status();
+
+    if (test_name == "workload") begin
+      if (group_intervals[1] < 3) begin
+        fail("workload measured fewer than three vector intervals");
+      end else begin
+        $display("FIGURE vector_cycles %0d",
+                 (group_interval_sum[1] + group_intervals[1] - 1) / group_intervals[1]);
+        $display("FIGURE stream_start_ns %0d", longint'(stream_start / 1ns));
+        $display("FIGURE stream_end_ns %0d", longint'(stream_end / 1ns));
+        if (group_interval_sum[1] > longint'(VECTOR_LIMIT) * group_intervals[1]) begin
+          fail("vector_cycles above the limit");
+        end
+      end
+    end
+    report_groups();
+    if (watch_first_take) begin
+      fail("no vector was offered after the idle reset");
+    end
+    if (vectors_checked == 0) begin
+      fail("no vector was checked");
+    end
+    $display("%0d vectors and %0d tiles checked", vectors_checked, tiles_checked);
+  endtask
+
+  int case_count;
+  string second_name;
+
+  initial begin
     // The design's own assertions hold only once a reset has reached its
     // registers, which a gate-level run from a random state lacks at first.
     $assertoff(0, dut);
@@ -1489,12 +1863,13 @@ module hru_tb;
       seen_data[j] = 0;
       seen_head[j] = 0;
     end
-    for (int g = 0; g < 256; g++) begin
-      group_interval_sum[g] = 0;
-      group_intervals[g] = 0;
-      group_last_beats[g] = 0;
-      group_columns[g] = 1;
-    end
+    ring_edges = 0;
+    schedule_count = 0;
+    edge_resets = 0;
+    resets_with_beat = 0;
+    resets_with_tile = 0;
+    reset_edge_beats = 0;
+    reset_edge_tiles = 0;
     reset_model();
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1510,23 +1885,8 @@ module hru_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 1.04;
     end
-    slow_ring = test_name == "workload" || test_name == "reset_core" || test_name == "reset_ring"
-                || test_name == "reset_both";
-    ring_period = slow_ring ? 10.0 : 2.1;
     void'($value$plusargs("flow=%s", flow_name));
-    in_policy = test_name == "stalls" || test_name == "reset_ring" || test_name == "reset_both"
-                || test_name == "random" || flow_name == "random" ? 1 : 0;
-    out_policy = in_policy;
-    $display("test %s seed %0d clk %.3f ns ring_clk %.3f ns", test_name, seed, clk_period, ring_period);
-
-    for (int j = 0; j < CASE_DEPTH; j++) begin
-      case_words[j] = 0;
-    end
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
-    if (record_kind(0) == KIND_END) begin
-      fail($sformatf("no case file for test %s", test_name));
-      finish_run();
-    end
+    load_case();
 
     fork
       begin
@@ -1549,37 +1909,22 @@ module hru_tb;
         ring_checks_on = 1;
       end
     join_none
-    both_resets();
-    $asserton(0, dut);
-    repeat (2) @(negedge ring_clk);
-    expect_read(REG_ID, ID_VALUE);
-    check_registers();
-
-    run_records();
-    wait_drained();
-    check_idle_status();
-
-    if (test_name == "workload") begin
-      if (group_intervals[1] < 3) begin
-        fail("workload measured fewer than three vector intervals");
-      end else begin
-        $display("FIGURE vector_cycles %0d",
-                 (group_interval_sum[1] + group_intervals[1] - 1) / group_intervals[1]);
-        $display("FIGURE stream_start_ns %0d", longint'(stream_start / 1ns));
-        $display("FIGURE stream_end_ns %0d", longint'(stream_end / 1ns));
-        if (group_interval_sum[1] > longint'(VECTOR_LIMIT) * group_intervals[1]) begin
-          fail("vector_cycles above the limit");
-        end
+    // a second case, if named, runs after both resets again; one loop keeps
+    // a single copy of the case inline, since Verilator's coverage build
+    // split a fork from its join in a longer initial block
+    case_count = $value$plusargs("then=%s", second_name) ? 2 : 1;
+    for (int case_index = 0; case_index < case_count; case_index++) begin
+      if (case_index == 1) begin
+        test_name = second_name;
+        load_case();
       end
+      both_resets();
+      $asserton(0, dut);
+      repeat (2) @(negedge ring_clk);
+      expect_read(REG_ID, ID_VALUE);
+      check_registers();
+      run_case();
     end
-    report_groups();
-    if (watch_first_take) begin
-      fail("no vector was offered after the idle reset");
-    end
-    if (vectors_checked == 0) begin
-      fail("no vector was checked");
-    end
-    $display("%0d vectors and %0d tiles checked", vectors_checked, tiles_checked);
     finish_run();
   end
 

@@ -371,6 +371,39 @@ def reset_both():
     return case
 
 
+def ring_pair():
+    case = Case("ring_pair", 11)
+    case.load_mask(0, 4)
+    case.phase()
+    case.vector(0, 4, slot=0)
+    case.phase(1)
+    case.vector(1, 3, slot=0)
+    case.phase(2)
+    return case
+
+
+# each round resets the core at a tile of its first vector or a beat of its
+# second, plus a few cycles. The vectors have 96 beats or more, so the input
+# still runs while the first one leaves.
+def reset_edges():
+    case = Case("reset_edges", 12)
+    rng = case.rng
+    case.load_mask(0, 32)
+    case.phase()
+    for round_index in range(24):
+        for _ in range(rng.randint(3, 4)):
+            code, k = rng.choice([(0, 10), (1, 6), (3, 5), (2, 6), (1, 7)])
+            case.vector(code, k, slot=0)
+        output_point = round_index % 2
+        point = rng.randint(0, 90)
+        payload = point | rng.randint(0, 12) << 8 | rng.randint(0, 3) << 16 | output_point << 24
+        case.phase(1, drain=False, payload=payload)
+        case.vector(1, 3, slot=0)
+        case.phase()
+    case.phase(2)
+    return case
+
+
 STYLES = ["dense", "dense", "sparse", "plain", "overflow", "underflow", "extreme"]
 ILLEGAL_SIZES = [(code, k) for code in range(4) for k in range(16) if (code, k) not in LEGAL_SIZES]
 
@@ -439,7 +472,8 @@ def random_mix():
     return case
 
 
-RUNS = [workload, sizes, mixed, stalls, errors, ring, reset_core, reset_ring, reset_both, random_mix]
+RUNS = [workload, sizes, mixed, stalls, errors, ring, reset_core, reset_ring, reset_both, random_mix, ring_pair,
+        reset_edges]
 
 
 def main():
