@@ -338,7 +338,7 @@ handoff: build/handoff/hru_lane/1040/SHA256SUMS build/handoff/hru/1040/SHA256SUM
 handoff-eco: build/handoff/hru_lane/1000/SHA256SUMS build/handoff/hru/1000/SHA256SUMS
 
 # targets
-.PHONY: handoff handoff-eco lane-eco top-eco flat-timing flat-timing-eco clock-slew clock-slew-eco view-timing view-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow early-dbs clean-lane clean-top ci
+.PHONY: handoff handoff-eco lane-eco top-eco flat-timing flat-timing-eco clock-slew clock-slew-eco view-timing view-timing-eco signoff lane-synth top-synth lane-views lane-place lane-cts lane-route lane-final top-place top-cts top-route top-final ci-flow floorplan-top early-dbs clean-lane clean-top ci
 
 lane-synth: build/hru_lane/1_synth.v
 top-synth: build/hru/1_synth.v
@@ -348,7 +348,7 @@ lane-place: build/hru_lane/3_place.odb build/hru_lane/3_place.png
 lane-cts: build/hru_lane/4_cts.odb
 lane-route: build/hru_lane/5_2_route.odb
 lane-final: build/hru_lane/6_final.gds build/hru_lane/6_final.png build/hru_lane/6_final_layout.png
-top-place: build/hru/3_place.odb build/hru/3_place.png
+top-place: build/hru/3_place.odb build/hru/3_place.png floorplan-top
 top-cts: build/hru/4_cts.odb
 top-route: build/hru/5_2_route.odb
 top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.png build/hru/close/6_final.gds build/hru/close/6_final_layout.png build/hru/close/6_final.png
@@ -357,6 +357,12 @@ top-final: build/hru/6_final.gds build/hru/6_final.png build/hru/6_final_layout.
 ci-flow: build/hru_lane/3_global_place.odb scripts/checks/check_floorplan.py
 	$(OPENROAD) -python -exit scripts/checks/check_floorplan.py --level hru_lane \
 	  --design build/hru_lane/3_global_place.odb
+
+# The top's placed database is held to the same targets. The release run
+# calls this as a step of its own, so a failure never stops the top's build.
+floorplan-top: build/hru/3_place.odb scripts/checks/check_floorplan.py
+	$(OPENROAD) -python -exit scripts/checks/check_floorplan.py --level hru \
+	  --design build/hru/3_place.odb
 
 early-dbs:
 	@echo build/hru_lane/3_place.odb build/hru/3_place.odb

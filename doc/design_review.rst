@@ -74,7 +74,7 @@ not yet run is still open.
      - With 10 um channels the top could not reach 52% utilization.
      - serious
      - The lanes abut with gaps of at most 2 um and no rows, the band is about 12 um deep, and outlines follow the measured cell area.
-     - the floorplan check in CI, and the utilization check on each level's final database
+     - the floorplan check on the top's placed, closed and ECO databases in the release run and on the lane in CI, and the utilization check on each level's final database
    * - B2
      - In the one-cycle conflict loop the source lane's share was below its fixed delays and nothing was left for skew.
      - serious

@@ -718,7 +718,7 @@ In operation ``scan_en`` is held at 0, so the constraints declare the paths
 from ``scan_in``, to ``scan_out`` and into every ``SI`` pin false at both
 levels. The proof is the scan flop's function, QN = not (SE ? SI : D). Every
 ``SE`` pin is driven from ``scan_en`` through buffers only, which the
-floorplan check verifies on the placed lane, so with ``scan_en`` at 0 no
+floorplan check holds on the placed lane and the placed top, so with ``scan_en`` at 0 no
 flop's next state depends on its ``SI`` input, and ``scan_in`` reaches
 nothing else. ``scan_out`` is driven by the last flop of a chain and is read
 only by the tester, in shift. The ``shift`` mode times all of these paths at

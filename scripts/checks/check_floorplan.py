@@ -51,6 +51,7 @@ TARGETS = {
         "chains": 5,
         "lanes": 4,
         "lane_gap_um": 2.0,
+        "west_pins_above_srams": True,
     },
 }
 # placed cells may sit this far below the final target, since the clock
@@ -283,6 +284,31 @@ def check_pins(report, block, targets):
     unlisted = sorted(set(by_name) - listed)
     report.rule("pins/all_placed_by_rule", not unlisted, "%d ports outside the edge lists%s"
                 % (len(unlisted), (": " + " ".join(unlisted[:8])) if unlisted else ""))
+    if targets.get("west_pins_above_srams"):
+        check_west_span(report, block, targets, by_name)
+
+
+def check_west_span(report, block, targets, by_name):
+    """The west pins run from the top of the SRAM column to the north edge."""
+    rams = srams(block)
+    if not rams:
+        report.rule("pins/west/span", False, "no SRAM column to measure from")
+        return
+    column_top = max(inst.getBBox().yMax() for inst in rams)
+    heights = []
+    for base in targets["edges"]["west"]:
+        for name, term in by_name.items():
+            centre = pin_centre(term)
+            if bus_base(name)[0] == base and centre is not None:
+                heights.append((centre[1], name))
+    if not heights:
+        report.rule("pins/west/span", False, "no placed west pins")
+        return
+    low = sorted(name for y, name in heights if y <= column_top)
+    report.rule("pins/west/span", not low,
+                "%d pins from y = %.3f to %.3f um, SRAM column top at %.3f um%s"
+                % (len(heights), microns(block, min(heights)[0]), microns(block, max(heights)[0]),
+                   microns(block, column_top), (", below it: " + " ".join(low[:8])) if low else ""))
 
 
 def check_layers(report, block, targets):
@@ -296,13 +322,11 @@ def check_layers(report, block, targets):
                 if LAYER_ORDER.index(box.getTechLayer().getName()) > limit:
                     high.append(plain(term.getName()))
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        if net.getSigType() in ("POWER", "GROUND"):
             continue
-        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in LAYER_ORDER and LAYER_ORDER.index(layer.getName()) > limit:
-                high.append(net.getName())
-                break
+        layers = wire_layers(net)
+        if any(name in LAYER_ORDER and LAYER_ORDER.index(name) > limit for name in layers):
+            high.append(plain(net.getName()))
     report.rule("layers/signals", not high, "%d signal pins or wires above %s%s"
                 % (len(high), targets["max_routing_layer"], (": " + " ".join(high[:8])) if high else ""))
     supply_layers = set()
@@ -314,6 +338,30 @@ def check_layers(report, block, targets):
     report.rule("layers/supply_pins", supply_layers == {targets["supply_pin_layer"]},
                 "supply pins on %s, expected %s" % (" ".join(sorted(supply_layers)) or "nothing",
                                                    targets["supply_pin_layer"]))
+
+
+def wire_layers(net):
+    """The routing layers of a net's wire and special wires, vias by their top layer."""
+    layers = set()
+    wire = net.getWire()
+    if wire is not None:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                          odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                layers.add(decoder.getLayer().getName())
+            elif opcode == odb.dbWireDecoder.TECH_VIA:
+                layers.add(decoder.getTechVia().getTopLayer().getName())
+            elif opcode == odb.dbWireDecoder.VIA:
+                layers.add(decoder.getVia().getTopLayer().getName())
+            opcode = decoder.next()
+    for special in net.getSWires():
+        for box in special.getWires():
+            if box.getTechLayer() is not None:
+                layers.add(box.getTechLayer().getName())
+    return layers
 
 
 def check_scan(report, level, block, targets, first_stage_file):
@@ -354,7 +402,7 @@ def check_scan(report, level, block, targets, first_stage_file):
 
 
 def feeds_scan_input(net):
-    """Whether a net reaches a scan flop's SI through buffers only."""
+    """Whether a net reaches a scan flop's SI through buffers and delay cells only."""
     seen = set()
     nets = [net]
     while nets:
@@ -366,7 +414,7 @@ def feeds_scan_input(net):
             master = iterm.getInst().getMaster().getName()
             if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
                 return True
-            if master.startswith("BUF") and iterm.isInputSignal():
+            if re.match(r"^(BUF|HB)", master) and iterm.isInputSignal():
                 output = iterm.getInst().findITerm("Y").getNet()
                 if output is not None:
                     nets.append(output)

@@ -94,6 +94,10 @@ top_checks() {
     --netlist build/hru/close/6_final.v --chains build/hru/reports/scan_chains.txt \
     --lane-netlist build/hru_lane/6_final.v --lane-chains build/hru_lane/reports/scan_chains.txt \
     --work build/scan_shift/hru_1040
+  step floorplan_top_place make THREADS="$threads" floorplan-top
+  step floorplan_top openroad -python -exit scripts/checks/check_floorplan.py --level hru \
+    --design build/hru/close/6_final.odb
+  step floorplan_top_bad_input tests/checks/floorplan_top_bad_input.sh
 }
 
 eco_checks() {
@@ -106,6 +110,8 @@ eco_checks() {
     --netlist build/hru/eco/7_eco.v --chains build/hru/reports/scan_chains.txt \
     --lane-netlist build/hru_lane/eco/7_eco.v --lane-chains build/hru_lane/reports/scan_chains.txt \
     --work build/scan_shift/hru_1000
+  step floorplan_top_eco openroad -python -exit scripts/checks/check_floorplan.py --level hru \
+    --design build/hru/eco/7_eco.odb
 }
 
 run_start=$SECONDS

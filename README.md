@@ -142,7 +142,7 @@ its SIGNOFF PASS counts as signed off.
 | `make handoff`, `make handoff-eco` | the hand-off views at 1,040 and 1,000 ps under build/handoff |
 | `make lane-final`, `lane-views`, `top-final` | the lane to GDS and its views; the top against them, closed at 1,040 ps by the routed ECO and Vt swaps |
 | `make lane-eco`, `top-eco` | the second stepping, `eco/timing_swap.tcl` at 1,000 ps |
-| `make flat-timing`, `view-timing`, `clock-slew` (each also `-eco`) | one own check |
+| `make flat-timing`, `view-timing`, `clock-slew` (each also `-eco`), `floorplan-top` | one own check |
 
 `THREADS` sets the thread count (default 4, release runs 8). A stage is
 rebuilt only when the content of a file it reads changes, by checksums
