@@ -28,7 +28,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_path grt_congestion_repair.rpt]
+global_route -end_incremental {*}$reroute_args \
+  -congestion_report_file [report_path grt_congestion_repair.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing
 read_constraints func

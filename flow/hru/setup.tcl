@@ -23,3 +23,9 @@ set placement_density 0.60
 # block alone, so hold is repaired with a margin. With 10 ps, detailed
 # routing left 11 scan inputs 3.1 ps short at FF (run T11).
 set hold_margin 16
+
+# The strip beside the SRAM column is nearly full on M3, and the route of
+# the nets that repair touched sent one ingress net of 104 um round the
+# lanes on 620 um of guides (-808.9 ps at global route, run T29). Routed
+# resistance-aware, the same nets stay direct (-3.0 ps).
+set reroute_args {-resistance_aware}

@@ -21,3 +21,6 @@ set placement_density 0.62
 # block alone, and the detailed router and extraction took 8 ps more of the
 # margin in run L6 (shift hold at FF +1.9 ps from a margin of 10 ps).
 set hold_margin 16
+
+# nets that repair touched are routed again as the first route was
+set reroute_args {}
