@@ -97,16 +97,38 @@ commit that recorded it.
 Release 1.3 (not released)
 --------------------------
 
-Release 1.3 is to build the top against the views of commit 361e171 with
-the lane's port buffers at its pins and the top's late port registers fed
-through repeaters. Its first run, from commit b9ecc0d, failed at the
-lane, so release 1.2 stays the current release.
+Release 1.3 builds the top against the views of commit 361e171 with the
+lane's port buffers at its pins and the top's late port registers fed
+through repeaters, and mends two faults at the top's ports. Its first
+run, from commit b9ecc0d, failed at the lane and came before the mends.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL, the testbench and the model are release 1.2's. The changes are
-in the views, the lane's placement and the top's tree:
+The model and the lane's RTL are release 1.2's. The changes are in the
+top's RTL, the testbench, the views, the lane's placement, the top's tree
+and route, and the floorplan check:
+
+* The ring node keeps a new result from other requests for 63 ring
+  cycles (commit 553b0cd). Before, a request that found nothing
+  outstanding started and dropped any held result, so two requests that
+  the master repeated with the same period, at an offset between the
+  core's answer time and the period less that time, dropped each other's
+  result for good and were answered busy for ever.
+* ``in_ready``, ``out_valid``, ``out_data``, ``out_addr`` and ``out_last``
+  are held low by the core reset itself (commit 553b0cd). Their registers
+  clear one edge after the core sees its reset, so a beat was taken and a
+  tile handed out at the third edge that samples ``rst_n`` low.
+* The testbench runs two more cases, ``ring_pair`` and ``reset_edges``,
+  each after ``ring`` and ``reset_core`` in the same run (commit 3ec2a13).
+  Each fails on the RTL before the mends.
+* The floorplan check runs on the top's placed, closed and ECO databases
+  in the release run, with a bad-input test of four faults (commit
+  381dc14). It now reads routed wires, which it skipped before, and holds
+  the west pins above the SRAM column.
+* At the top, the nets that repair touches at global route are routed
+  again resistance-aware (commit 3583c85). The incremental route had sent
+  a 104 um ingress net round the lanes (-808.9 ps, run T29).
 
 * Both levels' views are written by the method of commit 361e171 (run
   V4). A clock pin carries the effective capacitance for the driver that

@@ -100,19 +100,23 @@ than 3 ps kinder at each stepping, worst +14.3 ps at
 
 ## Verification
 
-The testbench (tb/hru_tb.sv) runs twelve cases on the RTL of both levels
-against the bit-exact model in model/, with the lanes tested in place. Not
+The testbench (tb/hru_tb.sv) runs fourteen cases in twelve runs on the
+RTL of both levels against the bit-exact model in model/, with the lanes
+tested in place. Not
 covered are the `test_mode` arm of `hru_reset_sync` and the `default` of
 the ingress's state case. Six mutants survive, none proved equivalent by a
 tool; the release document lists them (Release 1.2, Surviving mutants).
-The RTL is frozen at commit 9520000, and a change to rtl/ needs a reason
-from a report, a review or a failing test, given in its commit message.
+A change to rtl/ needs a reason from a report, a review or a failing
+test, given in its commit message. The last, commit 553b0cd, mends the
+ring node's held result and the core ports' reset edges, which the cases
+`ring_pair` and `reset_edges` fail on the RTL before it.
 
 ## Own checks
 
 `signoff` does not measure these. Each has a bad-input test under
-tests/checks, run in CI except for the three that need both levels' final
-databases (flat timing, views, clock slew), which run in `make signoff`.
+tests/checks, run in CI except for those that need the top's layout
+(flat timing, views, clock slew and the floorplan check's top case), which
+run in `make signoff`.
 The release document gives the figures (Release 1.2, Own checks).
 
 | check (scripts/checks unless named) | result |
@@ -121,6 +125,7 @@ The release document gives the figures (Release 1.2, Own checks).
 | no control output unknown after reset (`four_state_reset.py`) | passes |
 | SLVT share (`slvt_share.py`) | passes |
 | utilization within 3 points (`utilization.py`) | passes |
+| floorplan and scan targets (`check_floorplan.py`), the lane in CI, the top's placed, closed and ECO databases in `make signoff` | lane passes in CI; top placed at commit 381dc14: 41 of 41 rules (run T29) |
 | flat timing with the global hold path (`flat_timing.tcl`), failing if none is found | passes |
 | views at most 3 ps kinder than flat timing (`view_timing.py`) | open |
 | top clock nets at most 304 ps at SS (`clock_slew.tcl`) | passes, 300.1 ps |
