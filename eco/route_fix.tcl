@@ -422,31 +422,34 @@ global_route -end_incremental -congestion_report_file [report_path $eco_dir/${ec
 
 # detailed route
 # On a routed database the router can stop with DRT-1231, a pin without an
-# access point, on a net that the ECO left alone. The wires of that pin's
-# cell are then taken up too and the route is run again. The error that
-# the command returns holds only the code, so the pin is read from the
-# router's own report, which is captured as it is printed.
+# access point, on a net that the ECO left alone. The wire of that pin's
+# net is then taken up too and the route is run again. Taking up every net
+# of the pin's cell, its clock net among them, left about 300 violations
+# that 30 more passes did not clear (run T30). The error that the command
+# returns holds only the code, so the pin is read from the router's own
+# report, which is captured as it is printed.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc [report_path $eco_dir/${eco_name}_route_drc.rpt] \
       -droute_end_iter 64 -verbose 1} message]
   set router_report [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$message\n$router_report" -> inst_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$message\n$router_report" -> inst_name pin_name]} {
     error "detailed route stopped: $message"
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "detailed route stopped on $inst_name, which is not in the design: $message"
   }
-  puts "detailed route attempt $attempt stopped on $inst_name: its nets are routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "detailed route stopped on $inst_name/$pin_name, which has no net: $message"
+  }
+  set net [$iterm getNet]
+  puts "detailed route attempt $attempt stopped on $inst_name/$pin_name: net [$net getName] is routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 set violations [detailed_route_num_drvs]
