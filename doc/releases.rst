@@ -151,7 +151,9 @@ and route, and the floorplan check:
 * The routed ECO takes a port of the design in its slew list (commits
   2eb0321 and 8384bac), which the views' output transitions now need at
   ``scan_out[3]``.
-* signoff/pending is empty.
+* signoff/pending lists the lane's electrical items and the view
+  comparison, which no top built against the lane's new views has yet
+  reached.
 
 Two claims of release 1.2's records were measured again and withdrawn or
 confirmed. The flow's stages do time each output with its wire (run P1),
@@ -218,6 +220,31 @@ counts, and the comparison with release 1.2 for those figures waits for
 its next run. The run records give the first run (Release 1.3, first
 run), L14-F (the top's routed ECO tried on the lane) and the traces P1
 and K1 that preceded it.
+
+Second run
+~~~~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 3583c85 from
+15:03 UTC on 27 December 2026, with the port mends, the two new cases,
+the floorplan check on the top and the top's resistance-aware reroute. An
+earlier start at commit 381dc14 was stopped at the top's global route,
+where the incremental route of the repaired nets had sent an ingress net
+round the lanes (-808.9 ps, run T29), which commit 3583c85 mends.
+
+The lane (L15) is L14 again, figure for figure, and both lane
+configurations gave SIGNOFF OPEN on electrical alone (the 89-load net of
+the first run). The top (T30) met 1,040 ps at the tree stage, read -3.0
+ps at global route, routed with no violation and ended its final stage at
+-89.7 ps of setup (TNS -1,651.8 ps) and +1.8 ps of hold, on a descriptor
+queue path through a hold delay cell. Its routed ECO stopped on DRT-1231
+on an untouched scan-enable pin, and after the retry the route stood at
+about 300 violations and fell by about one a pass, short of the clean
+route that the script requires. Commit 5f4c41b narrows the retry to the
+pin's own net; the run, continued from its build folder at that commit,
+started its route again at 2,474 violations and stood at 346 after 12
+passes. So release 1.3 has no top sign-off, flat timing, view comparison
+or swap counts, and release 1.2 stays the current release. The run
+records give both runs and T29 (Release 1.3, second run).
 
 Release 1.2
 -----------

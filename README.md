@@ -59,10 +59,16 @@ their typical-only model and are estimates.
 ## Open
 
 main is ahead of release 1.2 by the views of commit 361e171, the lane's
-port buffers at its pins and the top's port-register branch fed through
-repeaters. Its one release run so far (release 1.3's first run, commit
-b9ecc0d) failed at the lane and was stopped in the top's build, so main
-has not passed `make signoff`. signoff/pending lists:
+port buffers at its pins, the top's port-register branch fed through
+repeaters, the mends of the ring node and the core ports (commit 553b0cd),
+the floorplan check on the top and the top's resistance-aware reroute at
+global route. Neither release 1.3 run has passed `make signoff`. The first
+(commit b9ecc0d) failed at the lane and was stopped in the top's build.
+The second (commit 3583c85, continued at 5f4c41b) gave the lane's two
+configurations SIGNOFF OPEN on electrical alone, and built the top to its
+final stage at -89.7 ps of setup, but the top's routed ECO did not route
+clean (about 300 violations left after 30 passes), so the top has no
+closed database and no sign-off (runs L15 and T30). signoff/pending lists:
 
 | item | figures | runs |
 |---|---|---|
@@ -84,9 +90,14 @@ than 3 ps kinder at each stepping, worst +14.3 ps at
   not read the pin from the router's message. Commit 2c8b435 reads it from
   the router's report, and the retry then ran, but that run was not
   finished (run L14-F).
-* The top built against main's lane views (T28) ended its final stage at
-  -75.2 ps of setup on the ring clock's mask write handshake, where two
-  hold delay cells sit; its routed ECO did not finish in the run.
+* Release 1.2's RTL has the two faults at the top's ports that commit
+  553b0cd mends: two ring requests for the unit repeated with the same
+  period can drop each other's result for good, and a beat or a tile can
+  pass at the third edge that samples `rst_n` low.
+* On main the top's final stage reads -89.7 ps of setup at 1,040 ps, on a
+  descriptor queue path through a hold delay cell (run T30), and its
+  routed ECO, which must close that by swaps, stops short of a clean
+  detailed route: about 300 violations, falling by about one a pass.
 * Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52 ps,
   because one port register's branch buffer drove it over an unbuffered
   227 um clock wire (run K1). main feeds that branch through repeaters,
