@@ -15,10 +15,26 @@ set_flow_dont_use
 # enable is held at 1, so with scan_en held the registers behind the gates
 # would be left untimed here. The enable is left free instead, which times
 # both the scan and the functional inputs of every flop.
+#
+# This session's setup is the test clock's, ten times the period, so a
+# delay cell that it adds on an operational path costs nothing here. Hold
+# at the registers' functional inputs is left to the operational session,
+# which repairs it against operation's setup: in run T30 this session's
+# repair put an HB4 (102.9 ps at SS) on desc_data[12]_reg's output ahead of
+# both its scan delay cell and the operational buffer behind it, and the
+# final stage's worst path (-89.7 ps) ran through it.
+proc read_shift_constraints {} {
+  read_constraints shift
+  unset_case_analysis [get_ports scan_en]
+  set data_pins [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+  if {![llength $data_pins]} {
+    error "no register data pins to leave to the operational session"
+  }
+  set_false_path -hold -to $data_pins
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_constraints shift
-unset_case_analysis [get_ports scan_en]
+read_shift_constraints
 report_timing_summary [report_path cts_shift_timing.txt]
 
 # scan inputs of their own
@@ -72,8 +88,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
-read_constraints shift
-unset_case_analysis [get_ports scan_en]
+read_shift_constraints
 report_timing_summary [report_path grt_shift_timing.txt]
 repair_timing -hold -hold_margin $hold_margin
 
@@ -93,7 +108,6 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
-read_constraints shift
-unset_case_analysis [get_ports scan_en]
+read_shift_constraints
 report_timing_summary [report_path grt_shift_repaired_timing.txt]
 save_stage 5_1_shift.odb

@@ -22,6 +22,57 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left 1 -pad_right 1
 
+# ring node
+# The ring node lies above the SRAM column, beside the west pins. Left to
+# the placer, 97 of its 112 registers stood in the strip beside the
+# column's top SRAM (run T30), and the delay cells that the ring clock's
+# 300 ps of hold uncertainty puts on every ring path and scan hop followed
+# them: 1,500 of the strip's 1,650 HB4 cells, which left the strip's half
+# by the SRAM pins 95% full and its corner under the band too crowded for
+# the routed ECO. The registers below the column's top are moved above it
+# as a group, stretched to the column's width, and held there while the
+# rest is placed again around them.
+set block [ord::get_db_block]
+set column_top 0
+foreach inst [find_instances {u_mask_store.gen_slot\[*\].u_sram.u_macro}] {
+  set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+}
+# the SRAMs' keep-out of 2 um, and the strip's east edge at lane 0
+set column_top [expr {$column_top + [ord::microns_to_dbu 2.0]}]
+set column_east [[[lindex [find_instances u_lane0] 0] getBBox] xMin]
+set core [$block getCoreArea]
+set ring_low {}
+foreach cell [all_registers -clock ring_clk] {
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  if {$y < $column_top && $x < $column_east} {
+    lappend ring_low $inst
+  }
+}
+if {[llength $ring_low]} {
+  set xs [lmap inst $ring_low {lindex [$inst getLocation] 0}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}[lmap inst $ring_low {lindex [$inst getLocation] 1}]]
+  set margin [ord::microns_to_dbu 1.0]
+  set target_west [expr {[$core xMin] + $margin}]
+  set target_east [expr {$column_east - $margin - [ord::microns_to_dbu 1.0]}]
+  set span [expr {max(1, $x_high - $x_low)}]
+  foreach inst $ring_low {
+    lassign [$inst getLocation] x y
+    set new_x [expr {$target_west + round(double($x - $x_low) / $span * ($target_east - $target_west))}]
+    set new_y [expr {$column_top + $margin + ($y - $y_low)}]
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -skip_initial_place -timing_driven -routability_driven -density $placement_density \
+    -pad_left 1 -pad_right 1
+  foreach inst $ring_low {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ring node registers moved above the SRAM column: [llength $ring_low]"
+
 # scan chains, by location
 source scripts/flow/scan_stitch.tcl
 
