@@ -24,20 +24,25 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 
 # ring node
 # The ring node lies above the SRAM column, beside the west pins. Left to
-# the placer, 97 of its 112 registers stood in the strip beside the
-# column's top SRAM (run T30), and the delay cells that the ring clock's
-# 300 ps of hold uncertainty puts on every ring path and scan hop followed
-# them: 1,500 of the strip's 1,650 HB4 cells, which left the strip's half
-# by the SRAM pins 95% full and its corner under the band too crowded for
-# the routed ECO. The registers below the column's top are moved above it
-# as a group, stretched to the column's width, and held there while the
-# rest is placed again around them.
+# the placer, 98 of the ring clock's 112 registers stood in the strip
+# beside the column's top SRAM (run T30), and the delay cells that the ring
+# clock's 300 ps of hold uncertainty puts on every ring path and scan hop
+# followed them: 1,500 of the strip's 1,650 HB4 cells, which left the
+# strip's half by the SRAM pins 95% full and its corner under the band too
+# crowded for the routed ECO. The registers below the column's top are
+# moved above it, spread over the area between the column's top and the
+# north edge as they lay, and held there while global placement runs again
+# from the placed state. Moved as a block of their own height, the ring's
+# delay cells took the area's lowest 25 um to 80 to 96% at global route
+# (run P2), so the second placement also leaves one row in eight of the
+# area free, about the delay cells' share, and the rows are given back
+# before legalization.
 set block [ord::get_db_block]
+# the SRAMs' keep-out of 2 um, and the strip's east edge at lane 0
 set column_top 0
 foreach inst [find_instances {u_mask_store.gen_slot\[*\].u_sram.u_macro}] {
   set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
 }
-# the SRAMs' keep-out of 2 um, and the strip's east edge at lane 0
 set column_top [expr {$column_top + [ord::microns_to_dbu 2.0]}]
 set column_east [[[lindex [find_instances u_lane0] 0] getBBox] xMin]
 set core [$block getCoreArea]
@@ -51,25 +56,36 @@ foreach cell [all_registers -clock ring_clk] {
 }
 if {[llength $ring_low]} {
   set xs [lmap inst $ring_low {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $ring_low {lindex [$inst getLocation] 1}]
   set x_low [tcl::mathfunc::min {*}$xs]
-  set x_high [tcl::mathfunc::max {*}$xs]
-  set y_low [tcl::mathfunc::min {*}[lmap inst $ring_low {lindex [$inst getLocation] 1}]]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
   set margin [ord::microns_to_dbu 1.0]
-  set target_west [expr {[$core xMin] + $margin}]
-  set target_east [expr {$column_east - $margin - [ord::microns_to_dbu 1.0]}]
-  set span [expr {max(1, $x_high - $x_low)}]
+  set west [expr {[$core xMin] + $margin}]
+  set east [expr {$column_east - 2 * $margin}]
+  set south [expr {$column_top + $margin}]
+  set north [expr {[$core yMax] - 2 * $margin}]
   foreach inst $ring_low {
     lassign [$inst getLocation] x y
-    set new_x [expr {$target_west + round(double($x - $x_low) / $span * ($target_east - $target_west))}]
-    set new_y [expr {$column_top + $margin + ($y - $y_low)}]
-    $inst setLocation $new_x $new_y
+    $inst setLocation [expr {$west + round(double($x - $x_low) / $x_span * ($east - $west))}] \
+      [expr {$south + round(double($y - $y_low) / $y_span * ($north - $south))}]
     $inst setPlacementStatus FIRM
+  }
+  set row_height [ord::microns_to_dbu 0.27]
+  set reserved {}
+  for {set y [expr {$column_top + 4 * $row_height}]} {$y + $row_height <= [$core yMax]} {incr y [expr {8 * $row_height}]} {
+    lappend reserved [odb::dbBlockage_create $block [$core xMin] $y $column_east [expr {$y + $row_height}]]
   }
   global_placement -skip_initial_place -timing_driven -routability_driven -density $placement_density \
     -pad_left 1 -pad_right 1
+  foreach blockage $reserved {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $ring_low {
     $inst setPlacementStatus PLACED
   }
+  puts "rows kept free above the SRAM column for the ring's delay cells: [llength $reserved]"
 }
 puts "ring node registers moved above the SRAM column: [llength $ring_low]"
 
