@@ -228,10 +228,18 @@ foreach item [hold_endpoints] {
   lappend hold_items [list {*}$item func]
 }
 
-# A scan input has no timing in operation, so its delay cell is free. Any
-# other input gets one only where operation leaves it a setup slack that
-# the delay cell's slow-corner delay (about 45 ps) can't use up.
-set setup_room 70.0
+# Each input within the margin gets a chain of delay cells in front, one
+# for each hold_step that it lacks of the margin at FF. In run P3 one HB1
+# cell added 7.9 to 14.7 ps of hold at FF (median 13.5 ps), and with one
+# cell for each input a scan input at -23.4 ps stood at -15.3 ps after the
+# ECO, and three operational inputs at -1.8 to -0.7 ps. A scan input has
+# no timing in operation, so its chain is free. Any other input gets no
+# more cells than operation's setup slack, less setup_margin, leaves room
+# for at the cells' slow-corner delay (about 45 ps each), and none where
+# that is less than one.
+set hold_step 8.0
+set hold_cell_slow_delay 45.0
+set setup_margin 25.0
 set hold_pins {}
 set hold_seen [dict create]
 set log [open [report_path $eco_dir/${eco_name}_edits.txt] w]
@@ -240,15 +248,25 @@ foreach item $hold_items {
   if {[dict exists $hold_seen $pin_name]} continue
   dict set hold_seen $pin_name 1
   set pin [find_pin $pin_name]
+  set count [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step)))}]
   if {[get_property $pin lib_pin_name] ne "SI"} {
     set setup_paths [find_timing_paths -to $pin -path_delay max]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $setup_room} {
-      puts $log [format "left: %s, %.1f ps of hold in %s mode, %.1f ps of setup in operation" \
-        $pin_name $slack $mode [get_property [lindex $setup_paths 0] slack]]
-      continue
+    if {[llength $setup_paths]} {
+      set setup [get_property [lindex $setup_paths 0] slack]
+      set room [expr {int(floor(($setup - $setup_margin) / $hold_cell_slow_delay))}]
+      if {$room < 1} {
+        puts $log [format "left: %s, %.1f ps of hold in %s mode, %.1f ps of setup in operation" \
+          $pin_name $slack $mode $setup]
+        continue
+      }
+      if {$room < $count} {
+        puts $log [format "short: %s, %.1f ps of hold in %s mode wants %d cells, %.1f ps of setup leaves room for %d" \
+          $pin_name $slack $mode $count $setup $room]
+        set count $room
+      }
     }
   }
-  lappend hold_pins [list $pin $slack $mode]
+  lappend hold_pins [list $pin $slack $mode $count]
 }
 puts [format "%d nets within %.0f%% of the slew limit, %d inputs within %.0f ps of hold" \
   [dict size $slew_nets] [expr {100 * $slew_share}] [llength $hold_pins] $hold_margin]
@@ -387,15 +405,23 @@ dict for {net_name net} $slew_nets {
 }
 set index 0
 foreach item $hold_pins {
-  lassign $item pin slack mode
-  set net [get_nets -of_objects $pin]
-  set name eco_hold_[incr index]
-  set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [object_location $pin] \
-    -buffer_name $name -net_name ${name}_net]
-  touch_net $net
-  touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
-  puts $log [format "hold %s at %.1f ps in %s mode: %s (%s)" [get_full_name $pin] $slack $mode \
-    [get_full_name $buffer] $hold_cell]
+  lassign $item pin slack mode count
+  set location [object_location $pin]
+  touch_net [get_nets -of_objects $pin]
+  # from the pin back towards its driver, each cell drives the one before
+  set target $pin
+  set names {}
+  for {set position 0} {$position < $count} {incr position} {
+    set name eco_hold_[incr index]
+    set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $target -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    touch_net [get_nets -of_objects [buffer_pin $buffer Y]]
+    touch_net [get_nets -of_objects [buffer_pin $buffer A]]
+    lappend names [get_full_name $buffer]
+    set target [buffer_pin $buffer A]
+  }
+  puts $log [format "hold %s at %.1f ps in %s mode: %d cells %s (%s)" [get_full_name $pin] $slack $mode \
+    $count [join $names " "] $hold_cell]
 }
 close $log
 
