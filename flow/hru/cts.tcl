@@ -101,13 +101,17 @@ proc nearest_leaf {leaves x y} {
 # leaf's input, so its registers stay at the leaf's level of the tree. A
 # buffer for each register, all on the leaf's input net, put up to 14 long
 # branches on one net and left 21 of them over the slew limit (run T12).
+# The repeaters that repair_clock_nets puts on long tree wires count as
+# drivers too. Left out, dist_data[127]_reg stayed on a branch net above
+# the leaves, driven by such a repeater 62 um away beside 13 leaf buffers,
+# and its clock pin read 147.9 ps at TT against sign-off's 60 ps (run T31).
 set far_limit [ord::microns_to_dbu 30.0]
 set far_groups [dict create]
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match clkbuf* [$inst getName]] && ![string match wire* [$inst getName]]} continue
   set output [$inst findITerm Y]
   set net [$output getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
   lassign [$inst getLocation] leaf_x leaf_y
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -25,18 +25,18 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 # ring node
 # The ring node lies above the SRAM column, beside the west pins. Left to
 # the placer, 98 of the ring clock's 112 registers stood in the strip
-# beside the column's top SRAM (run T30), and the delay cells that the ring
-# clock's 300 ps of hold uncertainty puts on every ring path and scan hop
-# followed them: 1,500 of the strip's 1,650 HB4 cells, which left the
-# strip's half by the SRAM pins 95% full and its corner under the band too
-# crowded for the routed ECO. The registers below the column's top are
-# moved above it, spread over the area between the column's top and the
-# north edge as they lay, and held there while global placement runs again
-# from the placed state. Moved as a block of their own height, the ring's
-# delay cells took the area's lowest 25 um to 80 to 96% at global route
-# (run P2), so the second placement also leaves one row in eight of the
-# area free, about the delay cells' share, and the rows are given back
-# before legalization.
+# beside the column's top SRAM (run T30), and the delay cells that the
+# ring clock's 300 ps of hold uncertainty puts on every ring path and scan
+# hop followed them: 1,370 of the strip's 1,650 HB4 cells at global route,
+# 674 of them on the scan hops. The strip's half by the SRAM pins ended
+# 90 to 100% full, and its corner under the band was too crowded for the
+# routed ECO. The registers below the column's top are moved above it,
+# spread over the area between the column's top and the north edge as they
+# lay, and held there while global placement runs again from the placed
+# state. Moved as a block of their own height, they drew their delay cells
+# into the area's lowest 25 um, 80 to 96% full at global route (run P2), so
+# the second placement also keeps one row in eight of the area free, about
+# the delay cells' share, and the rows are given back before legalization.
 set block [ord::get_db_block]
 # the SRAMs' keep-out of 2 um, and the strip's east edge at lane 0
 set column_top 0

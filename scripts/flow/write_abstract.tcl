@@ -13,8 +13,50 @@ load_stage $source_stage
 # outline except at the pins, so the level above sees a solid block.
 set corner $::env(ABSTRACT_CORNER)
 set view_dir [file dirname $source_stage]
+# The abstract carries no implant layer. The timing ECO's Vt swaps put
+# SLVT cells into the lane, whose abstract then blocked SLVTN and SLVTP
+# where the first stepping's did not, so the top's layout at 1,000 ps,
+# which keeps the first stepping's abstract, differed from the second's on
+# those two layers (sign-off's lef/hru_lane at hru_1000, run T31-ECO). The
+# level above routes on metal and cuts alone.
+proc strip_implant_obstructions {file} {
+  set implants {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "IMPLANT"} {
+      lappend implants [$layer getName]
+    }
+  }
+  set in [open $file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set removed 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set skip [expr {$name in $implants}]
+      if {$skip} {
+        incr removed
+      }
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set out [open $file w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  puts "abstract: obstructions on $removed implant layers left out"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [build_path $view_dir/$level.lef]
+  strip_implant_obstructions [build_path $view_dir/$level.lef]
 }
 
 # timing views, one corner a session
