@@ -44,7 +44,7 @@ In the run records a release run is named by level, L for the lane and T
 for the top, with the suffix -ECO for the same run's second stepping at
 1,000 ps. The run records hold the account of every release run, and the
 step lines and verdicts of each are kept under runs/ (release-1.0.txt to
-release-1.2-run2.txt). runs/signoff.csv holds the figures that the latest
+release-1.3-run3.txt). runs/signoff.csv holds the figures that the latest
 release's ``--record`` wrote. Those of an earlier release stand in the
 commit that recorded it.
 
@@ -57,6 +57,18 @@ commit that recorded it.
      - run time
      - sign-off
      - steps passed, open, failed
+   * - 1.3, third run
+     - 606a65c, continued at d18f5dd
+     - L16, L16-ECO, T31, T31-ECO
+     - 107 minutes to the stop, 62 after it
+     - OPEN at ``hru_lane`` and ``hru_lane_1000`` (electrical), FAIL at ``hru`` (clocks) and ``hru_1000`` (clocks, macros)
+     - 22, 4, 4
+   * - 1.3, second run
+     - 3583c85, continued at 5f4c41b
+     - L15, L15-ECO, T30
+     - stopped in the top's routed ECO
+     - OPEN at ``hru_lane`` and ``hru_lane_1000`` (electrical), the top not signed off
+     - stopped
    * - 1.3, first run
      - b9ecc0d
      - L14, L14-ECO, T28
@@ -100,7 +112,11 @@ Release 1.3 (not released)
 Release 1.3 builds the top against the views of commit 361e171 with the
 lane's port buffers at its pins and the top's late port registers fed
 through repeaters, and mends two faults at the top's ports. Its first
-run, from commit b9ecc0d, failed at the lane and came before the mends.
+run, from commit b9ecc0d, failed at the lane and came before the mends;
+the second built the top to its final stage; the third built and closed
+both levels at both steppings, and its sign-off failed at the top on one
+clock pin and, at 1,000 ps, on the lane abstract's implant layers, which
+commit e46b288 mends without a run since.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,6 +145,25 @@ and route, and the floorplan check:
 * At the top, the nets that repair touches at global route are routed
   again resistance-aware (commit 3583c85). The incremental route had sent
   a 104 um ingress net round the lanes (-808.9 ps, run T29).
+* The top's ring registers are placed above the SRAM column, as the
+  specification puts the ring node (commits 6b87dbe and 606a65c). After
+  the first global placement the registers that lie below the column's
+  top are spread over the area between it and the north edge and held
+  there while global placement runs again, with one row in eight of that
+  area kept free for the ring's delay cells. In run T30, 98 of the ring
+  clock's 112 registers and 1,370 HB4 cells on its paths stood in the
+  10 um strip beside the column, whose half by the SRAM pins was 90 to
+  100% full; the final stage lost 131 ps on a path through it against
+  global route, and the routed ECO could not clear the strip's corner.
+* The shift stage's hold repair leaves the registers' data inputs to the
+  operational repair (commit 6b87dbe). It times setup against the 10 ns
+  test clock, and had put a 102.9 ps delay cell on the output of the
+  register that launched T30's worst path.
+* The routed ECO gives each input short of hold one HB1 cell for each
+  8 ps that it lacks of its 10 ps margin at FF, within what an operational
+  input's setup slack pays for (commit d18f5dd). One cell an input left
+  a scan input at -15.3 ps and three operational inputs up to -1.8 ps
+  short at FF (run P3).
 
 * Both levels' views are written by the method of commit 361e171 (run
   V4). A clock pin carries the effective capacitance for the driver that
@@ -151,9 +186,9 @@ and route, and the floorplan check:
 * The routed ECO takes a port of the design in its slew list (commits
   2eb0321 and 8384bac), which the views' output transitions now need at
   ``scan_out[3]``.
-* signoff/pending lists the lane's electrical items and the view
-  comparison, which no top built against the lane's new views has yet
-  reached.
+* signoff/pending lists the lane's electrical items, the top's clock pin
+  and lane abstract at sign-off, flat timing and the view comparison,
+  each with the third run's figures.
 
 Two claims of release 1.2's records were measured again and withdrawn or
 confirmed. The flow's stages do time each output with its wire (run P1),
@@ -245,6 +280,38 @@ started its route again at 2,474 violations and stood at 346 after 12
 passes. So release 1.3 has no top sign-off, flat timing, view comparison
 or swap counts, and release 1.2 stays the current release. The run
 records give both runs and T29 (Release 1.3, second run).
+
+Third run
+~~~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 606a65c from
+20:10 UTC on 27 December 2026, with the ring registers above the SRAM
+column and the shift stage's new hold scope. Its routed ECO began with
+the script before commit d18f5dd, so the run was stopped at 21:57 and
+went on from its build folder at that commit, which changes the routed
+ECO alone (only it and the later stages were rebuilt). A start at commit
+6b87dbe was stopped in its lane's sign-off.
+
+The lane (L16) gave SIGNOFF OPEN at both steppings on electrical alone:
+the 89-load net now reads 338.1 ps at SS (39 pins over 320 ps) and 327.6
+ps at 1,000 ps (20 pins), with +72.0 ps of setup, +11.6 ps of hold and
++38.7 ps at 1,000 ps after one swap. The top (T31) routed with no
+violation in 9 passes (T30: 29), ended its final stage at -34.4 ps, and
+its routed ECO (19 slew nets, 57 hold inputs with chains of 1 to 3 cells)
+routed clean in 4 passes. After 93 closing swaps sign-off timed it at
++11.4 ps of setup and +4.3 ps of hold, and after 324 more swaps (0.81%)
+at +5.1 ps at 1,000 ps; electrical, DRC, LVS, IR and power passed. It
+failed clocks at both steppings on one pin, ``dist_data[127]_reg/CLK``
+(147.9 ps at TT against 60 ps), and macros at 1,000 ps, where the lane's
+ECO abstract blocks SLVTN and SLVTP and the first stepping's does not.
+Of the own checks, flat timing failed at both steppings (-11.4 and
+-8.0 ps of setup at ports whose capture registers are clocked early) and
+the view comparison on one lane pin (3.7 ps against 3 ps); scan shift,
+four-state, SLVT share, utilization, clock slew (207.2 ps) and the
+floorplan check on the top's placed, closed and ECO databases passed.
+Release 1.2 stays the current release. The run records give the run and
+its probes (Release 1.3, third run; The strip beside the SRAM column read
+again), and runs/release-1.3-run3.txt its step lines.
 
 Release 1.2
 -----------

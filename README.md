@@ -61,24 +61,27 @@ their typical-only model and are estimates.
 main is ahead of release 1.2 by the views of commit 361e171, the lane's
 port buffers at its pins, the top's port-register branch fed through
 repeaters, the mends of the ring node and the core ports (commit 553b0cd),
-the floorplan check on the top and the top's resistance-aware reroute at
-global route. Neither release 1.3 run has passed `make signoff`. The first
-(commit b9ecc0d) failed at the lane and was stopped in the top's build.
-The second (commit 3583c85, continued at 5f4c41b) gave the lane's two
-configurations SIGNOFF OPEN on electrical alone, and built the top to its
-final stage at -89.7 ps of setup, but the top's routed ECO did not route
-clean (about 300 violations left after 30 passes), so the top has no
-closed database and no sign-off (runs L15 and T30). signoff/pending lists:
+the floorplan check on the top, the top's resistance-aware reroute, the
+ring registers placed above the SRAM column (commits 6b87dbe and
+606a65c), the shift stage's hold repair kept off the registers' data
+inputs and the routed ECO's hold chains (commit d18f5dd). No release 1.3
+run has passed `make signoff`. The third (commit 606a65c, continued at
+d18f5dd; runs L16, T31) built, routed, closed and swapped both levels at
+both steppings from a clean checkout: the lane's two configurations gave
+SIGNOFF OPEN on electrical alone, and the top's SIGNOFF FAIL on one clock
+pin (and, at 1,000 ps, on the lane abstract's implant layers), with its
+timing met in sign-off (+11.4 ps setup at 1,040 ps, +5.1 ps at 1,000 ps,
++4.3 ps hold). Commit e46b288 mends both top failures; its tree stage was
+run on T31's placed database (run P4), but no release run has routed or
+signed it off. signoff/pending lists:
 
 | item | figures | runs |
 |---|---|---|
-| `hru_lane:electrical`, `hru_lane_1000:electrical` | 48 pins over the slew limit, all loads of one 89-load net (356.2 ps at SS against 320 ps, 174.0 ps in the placement estimate); 43 at 1,000 ps | L14, L14-ECO |
-| `view_timing`, `view_timing_eco` | the views of commit 361e171, on release 1.2's databases: 3 failing checks at each stepping, worst +3.4 ps at `u_lane1/sum_data[6]` (FF setup), a lane output whose driver stood 28.5 um inside the lane; not yet compared with the lane's port buffers at the pins | V4 |
-
-Release 1.2's own figures for the view comparison are 521 checks more
-than 3 ps kinder at each stepping, worst +14.3 ps at
-`u_lane3/sum_data[23]` (FF setup) and +12.4 ps at `in_hdr[13]` (SS hold)
-(T26 and T26-ECO with L13 and L13-ECO).
+| `hru_lane:electrical`, `hru_lane_1000:electrical` | 39 pins over the slew limit at SS (338.1 ps against 320 ps), all loads of one 89-load net (174.0 ps in the placement estimate); 20 at 1,000 ps | L16, L16-ECO |
+| `hru:clocks`, `hru_1000:clocks` | `dist_data[127]_reg/CLK` 147.9 ps at TT against 60 ps, on a branch net driven by a repeater of repair_clock_nets; mended in e46b288, not yet run past the tree | T31, T31-ECO, P4 |
+| `hru_1000:macros` | the lane's ECO abstract blocks SLVTN and SLVTP, its first stepping's not; mended in e46b288, not yet run | T31-ECO |
+| `flat_timing`, `flat_timing_eco` | setup at SS -11.4 ps (TNS -182.5 ps) from `out_ready` into an egress register; flat timing counts port budgets from the mean arrival of all registers, lanes included (482.3 ps), sign-off from the top's own (429.4 ps); -8.0 ps at 1,000 ps; shift mode not reached | T31, T31-ECO |
+| `view_timing`, `view_timing_eco` | `u_lane3/sum_done` alone, the views 3.2 ps (SS) and 3.7 ps (FF) kinder than flat timing in setup, against 3 ps | T31, T31-ECO |
 
 ## Known weaknesses
 
@@ -94,16 +97,20 @@ than 3 ps kinder at each stepping, worst +14.3 ps at
   553b0cd mends: two ring requests for the unit repeated with the same
   period can drop each other's result for good, and a beat or a tile can
   pass at the third edge that samples `rst_n` low.
-* On main the top's final stage reads -89.7 ps of setup at 1,040 ps, on a
-  descriptor queue path through a hold delay cell (run T30), and its
-  routed ECO, which must close that by swaps, stops short of a clean
-  detailed route: about 300 violations, falling by about one a pass.
+* Flat timing and sign-off count the top's port budgets from different
+  clock arrivals: flat timing from the mean of every register in the flat
+  design, the lanes' among them (482.3 ps at SS in run T31), sign-off from
+  the top's own registers (429.4 ps). In T31 flat timing missed by 11.4 ps
+  at `out_ready` while sign-off's setup passed by +11.4 ps. Which
+  reference the flat check should take is not settled.
+* The ring clock's 300 ps of hold uncertainty costs about eight HB4 cells
+  a ring path and scan hop, about 1,400 cells, which the placer cannot
+  foresee; the second global placement keeps one row in eight free above
+  the SRAM column for them (runs P2, P3).
 * Port skew at FF rose from 21.0 ps (T24) to 39.6 ps (T26), against 52 ps,
   because one port register's branch buffer drove it over an unbuffered
-  227 um clock wire (run K1). main feeds that branch through repeaters,
-  which brings the register from +20.7 to +6.1 ps at FF at the tree stage,
-  not yet signed off. `out_data[112]_reg` stays about 33 ps early at SS at
-  the tree stage, behind a distant-sink buffer.
+  227 um clock wire (run K1). main feeds that branch through repeaters;
+  in run T31 sign-off read 17.8 ps at FF and 26.4 ps at SS.
 * The top's port buffers are placed by the placer: `in_hdr[13]`'s input
   buffer stood 88.6 um from its pin in release 1.2, which makes its view
   13.9 ps harsher than flat timing (run V4). Only the lane's are moved to
@@ -136,10 +143,10 @@ The release document gives the figures (Release 1.2, Own checks).
 | no control output unknown after reset (`four_state_reset.py`) | passes |
 | SLVT share (`slvt_share.py`) | passes |
 | utilization within 3 points (`utilization.py`) | passes |
-| floorplan and scan targets (`check_floorplan.py`), the lane in CI, the top's placed, closed and ECO databases in `make signoff` | lane passes in CI; top placed at commit 381dc14: 41 of 41 rules (run T29) |
-| flat timing with the global hold path (`flat_timing.tcl`), failing if none is found | passes |
-| views at most 3 ps kinder than flat timing (`view_timing.py`) | open |
-| top clock nets at most 304 ps at SS (`clock_slew.tcl`) | passes, 300.1 ps |
+| floorplan and scan targets (`check_floorplan.py`), the lane in CI, the top's placed, closed and ECO databases in `make signoff` | lane passes in CI; the top's placed, closed and ECO databases pass (run T31) |
+| flat timing with the global hold path (`flat_timing.tcl`), failing if none is found | passes in release 1.2; fails in release 1.3's third run, -11.4 ps and -8.0 ps of setup at SS (T31, T31-ECO), listed in signoff/pending |
+| views at most 3 ps kinder than flat timing (`view_timing.py`) | open: one lane pin 3.7 ps kinder (T31) |
+| top clock nets at most 304 ps at SS (`clock_slew.tcl`) | passes, 300.1 ps (T26), 207.2 ps (T31) |
 | scaling element against release 1.0.1's (tests/checks/scale_equiv.sh) | `make ci`, 83,886,080 cases, 0 mismatches; its bad input (rounding half up) fails with 1,655 |
 | STATUS bit 3 (tests/checks/status_busy.sh) | `make ci`, 63 vectors, 0 gaps; the mask-write case is not driven (Design review) |
 
