@@ -115,8 +115,9 @@ through repeaters, and mends two faults at the top's ports. Its first
 run, from commit b9ecc0d, failed at the lane and came before the mends;
 the second built the top to its final stage; the third built and closed
 both levels at both steppings, and its sign-off failed at the top on one
-clock pin and, at 1,000 ps, on the lane abstract's implant layers, which
-commit e46b288 mends without a run since.
+clock pin and, at 1,000 ps, on the lane abstract's implant layers, for
+which commit e46b288 changes the tree stage and the abstract writer, with
+no release run since.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
