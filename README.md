@@ -72,14 +72,16 @@ SIGNOFF OPEN on electrical alone, and the top's two SIGNOFF FAIL on one
 clock pin (and, at 1,000 ps, on the lane abstract's implant layers), with
 the top's timing met in sign-off (+11.4 ps setup at 1,040 ps, +5.1 ps at
 1,000 ps, +4.3 ps hold). Commit e46b288 changes the tree stage and the
-abstract writer for those two failures; its tree stage was run on T31's
-placed database (run P4) and its abstracts written from L16's databases,
-but no release run has routed or signed it off. signoff/pending lists:
+abstract writer for those two failures; its tree, run on T31's placed
+database and routed and closed from there (runs P4, P5), has no register
+clock pin over 29.5 ps at TT, and its abstracts written from L16's
+databases are equal at both steppings, but no release run has signed it
+off. signoff/pending lists:
 
 | item | figures | runs |
 |---|---|---|
 | `hru_lane:electrical`, `hru_lane_1000:electrical` | 39 pins over the slew limit at SS (338.1 ps against 320 ps), all loads of one 89-load net (174.0 ps in the placement estimate); 20 at 1,000 ps | L16, L16-ECO |
-| `hru:clocks`, `hru_1000:clocks` | `dist_data[127]_reg/CLK` 147.9 ps at TT against 60 ps, on a branch net driven by a repeater of repair_clock_nets; changed in e46b288, not yet run past the tree | T31, T31-ECO, P4 |
+| `hru:clocks`, `hru_1000:clocks` | `dist_data[127]_reg/CLK` 147.9 ps at TT against 60 ps, on a branch net driven by a repeater of repair_clock_nets; changed in e46b288: routed and closed in a probe at 29.5 ps at most, not signed off | T31, T31-ECO, P4, P5 |
 | `hru_1000:macros` | the lane's ECO abstract blocks SLVTN and SLVTP, its first stepping's not; changed in e46b288, not yet run | T31-ECO |
 | `flat_timing`, `flat_timing_eco` | setup at SS -11.4 ps (TNS -182.5 ps) from `out_ready` into an egress register; flat timing counts port budgets from the mean arrival of all registers, lanes included (482.3 ps), sign-off from the top's own (429.4 ps); -8.0 ps at 1,000 ps; shift mode not reached | T31, T31-ECO |
 | `view_timing`, `view_timing_eco` | `u_lane3/sum_done` alone, the views 3.2 ps (SS) and 3.7 ps (FF) kinder than flat timing in setup, against 3 ps | T31, T31-ECO |
