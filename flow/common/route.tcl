@@ -18,11 +18,12 @@ read_constraints func
 report_timing_summary [report_path grt_timing.txt]
 
 # repair with routed wires
-# Slew and capacitance are repaired with a 20% margin, because extracted
-# wires left 78 pins of the lane up to 0.347 ns against the 0.32 ns limit.
+# Slew is repaired with the level's margin and capacitance with a 20%
+# margin, because extracted wires left 78 pins of the lane up to 0.347 ns
+# against the 0.32 ns limit without a margin.
 # Hold is repaired with a margin at both corners, because the detailed
 # router and extraction still move the fast corner by a few picoseconds.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

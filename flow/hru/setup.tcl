@@ -24,6 +24,10 @@ set placement_density 0.60
 # routing left 11 scan inputs 3.1 ps short at FF (run T11).
 set hold_margin 16
 
+# Slew is repaired at global route with a 20% margin; the routed ECO
+# mends the nets that detailed routing still makes too slow.
+set slew_margin 20
+
 # The strip beside the SRAM column is nearly full on M3, and the route of
 # the nets that repair touched sent one ingress net of 104 um round the
 # lanes on 620 um of guides (-808.9 ps at global route, run T29). Routed
