@@ -185,8 +185,8 @@ build/%/3_place.png: build/%/3_place.odb $(call source_stamps,scripts/flow/save_
 
 # lane views for the top
 # The top is built against the routed lane, with views written from its
-# final database and extracted wires, one corner a session. An earlier
-# stage can be named for a quick look at the top, with estimated figures.
+# final database and extracted wires, one corner a session. The view
+# writer stops on the placed database, so no earlier stage serves.
 LANE_VIEW_SOURCE ?= 6_final.odb
 LANE_VIEWS := build/hru_lane/hru_lane.lef build/hru_lane/hru_lane_clock.txt build/hru_lane/hru_lane_slow.lib build/hru_lane/hru_lane_typical.lib build/hru_lane/hru_lane_fast.lib
 
