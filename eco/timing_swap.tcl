@@ -1,8 +1,9 @@
 source flow/$::env(LEVEL)/setup.tcl
 
-# A timing ECO on a routed database. Every change is a swap of a cell for a
-# faster flavour of the same function and footprint, so placement, routing,
-# the clock tree and the netlist's function stay as they are. The top's
+# A timing ECO on a routed database. Every change is a swap of a cell for
+# another flavour of the same function and footprint, faster for setup and
+# slew, slower for hold, so placement, routing, the clock tree and the
+# netlist's function stay as they are. The top's
 # first stepping is closed this way at 1,040 ps from its final database
 # (folder close), and the second stepping of each level at 1,000 ps from
 # its signed-off database (folder eco).
@@ -54,16 +55,20 @@ foreach inst [$block getInsts] {
 # T11), so the swaps are made here: each pass takes the worst path to every
 # endpoint within the margin and moves each of its cells one flavour faster,
 # RVT to LVT or LVT to SLVT, then times the design again.
-proc faster_flavour {master} {
-  foreach {from to} {R L L SL} {
+proc next_flavour {master steps} {
+  foreach {from to} $steps {
     if {[regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
-      set faster ${base}_ASAP7_75t_$to
-      if {[llength [get_lib_cells -quiet */$faster]]} {
-        return $faster
+      set next ${base}_ASAP7_75t_$to
+      if {[llength [get_lib_cells -quiet */$next]]} {
+        return $next
       }
     }
   }
   return ""
+}
+
+proc faster_flavour {master} {
+  return [next_flavour $master {R L L SL}]
 }
 
 # A swap also speeds the short paths through the cell, so each pass is
@@ -149,9 +154,10 @@ proc slew_report {} {
   return $pins
 }
 
-proc hold_through {cell} {
+# the least slack of the paths through a cell, min for hold, max for setup
+proc slack_through {cell {delay min}} {
   set worst {}
-  foreach path [find_timing_paths -path_delay min -through [get_pins $cell/*] -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -through [get_pins $cell/*] -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq {} || $slack < $worst} {
       set worst $slack
@@ -188,7 +194,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set faster [faster_flavour $master]
     if {$faster eq ""} continue
     replace_cell $name $faster
-    set hold [hold_through $name]
+    set hold [slack_through $name]
     if {$hold ne {} && $hold < 0} {
       replace_cell $name $master
       puts [format "%s kept as %s: hold through it would be %.1f ps" $name $master $hold]
@@ -205,6 +211,78 @@ set_max_transition $slew_limit [current_design]
 puts [format "slew: %d driver swaps, %d pins over the limit of %.0f ps left" \
   $slew_swaps [llength [slew_report]] $slew_limit]
 report_check_types -max_slew -digits 3 > [report_path $eco_dir/eco_slew_after.txt]
+
+# hold swaps
+# The routed ECO's incremental route moves clock wires that it was not
+# asked to touch, and with them hold on paths that it left alone: in run
+# T32 the wire of clkbuf_4_5_0_clk lost 3.5 fF, the launch clock of
+# u_mask_store.address[1][7]_reg came 9.6 ps earlier, and the register's
+# path into its SRAM's address went from +10.7 ps, outside the ECO's 10 ps
+# margin, to -0.5 ps at FF, which sign-off read too. Each pass takes the
+# path to every endpoint with less hold than hold_target at either corner
+# and moves each of its cells one flavour slower, LVT to RVT or SLVT to
+# LVT. A swap is taken back where setup through the cell would fall under
+# setup_margin or a load of the cell would come within 5% of the slew
+# limit. Registers and the clock tree keep their cells.
+proc slower_flavour {master} {
+  return [next_flavour $master {SL L L R}]
+}
+
+proc load_slew {cell} {
+  set worst 0.0
+  foreach pin [get_pins -quiet $cell/* -filter "direction==output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set hold_target 3.0
+set hold_swaps 0
+set hold_refused 0
+set hold_tried [dict create]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  if {![llength $paths]} break
+  set moved 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[dict exists $hold_tried $name]} continue
+      dict set hold_tried $name 1
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+      set on_clock 0
+      foreach pin [get_pins -quiet $name/* -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} continue
+      set slower [slower_flavour $master]
+      if {$slower eq ""} continue
+      replace_cell $name $slower
+      set setup [slack_through $name max]
+      set slew [load_slew $name]
+      if {($setup ne {} && $setup < $setup_margin) || $slew > 0.95 * $slew_limit} {
+        replace_cell $name $master
+        incr hold_refused
+        continue
+      }
+      incr moved
+    }
+  }
+  incr hold_swaps $moved
+  puts [format "hold pass %d: %d paths within %.0f ps of hold, %d cells one flavour slower, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $paths] $hold_target $moved [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {$moved == 0} break
+}
+puts [format "hold: %d swaps one flavour slower, %d taken back for setup or slew, hold %.1f ps" \
+  $hold_swaps $hold_refused [sta::worst_slack -min]]
 
 set swapped 0
 set swaps [open [report_path $eco_dir/eco_swaps.txt] w]
