@@ -372,22 +372,23 @@ clean-lane:
 clean-top:
 	rm -rf build/hru
 
-# flat timing across both levels, from their final netlists and parasitics
+# flat timing across both levels, from their final netlists and parasitics,
+# one mode and one corner a session
 flat-timing: build/hru/close/6_final.odb build/hru_lane/6_final.odb scripts/checks/flat_timing.tcl
-	for mode in func shift; do \
-	  FLAT_MODE=$$mode REPORT_DIR=build/flat_timing \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner REPORT_DIR=build/flat_timing \
 	    TOP_NETLIST=build/hru/close/6_final.v TOP_SPEF=build/hru/close/6_final.spef \
 	    sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
-	done
+	done; done
 
 # the same at 1,000 ps, from both levels' ECO netlists and parasitics
 flat-timing-eco: build/hru/eco/7_eco.odb build/hru_lane/eco/7_eco.odb scripts/checks/flat_timing.tcl
-	for mode in func shift; do \
-	  FLAT_MODE=$$mode CLK_PERIOD=1000 REPORT_DIR=build/flat_timing_eco \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner CLK_PERIOD=1000 REPORT_DIR=build/flat_timing_eco \
 	    TOP_NETLIST=build/hru/eco/7_eco.v TOP_SPEF=build/hru/eco/7_eco.spef \
 	    LANE_NETLIST=build/hru_lane/eco/7_eco.v LANE_SPEF=build/hru_lane/eco/7_eco.spef \
 	    sta -no_init -exit scripts/checks/flat_timing.tcl || exit 1; \
-	done
+	done; done
 
 # The top's clock nets at SS on the routed databases of both steppings, held
 # 5% under the slew limit of 320 ps.

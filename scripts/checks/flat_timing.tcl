@@ -4,6 +4,7 @@ set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST)
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "build/hru_lane/6_final.spef"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flat_timing"}]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : ""}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 proc fail {message} {
@@ -11,6 +12,9 @@ proc fail {message} {
   exit 1
 }
 
+if {$corner ni {slow fast}} {
+  fail "FLAT_CORNER is slow or fast, not '$corner'"
+}
 foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef] {
   if {![file readable $file]} {
     fail "missing $file"
@@ -18,13 +22,15 @@ foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef] {
 }
 file mkdir $report_dir
 
-# libraries, one corner each
-set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners variable {SS_LIBS FF_LIBS} {
-  foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
-    read_liberty -corner $corner $lib
-  }
+# One corner a session, as sign-off times them. With both corners loaded
+# and each SPEF read once, the fast corner timed every cell of an SRAM
+# address path on T32's databases about 2.5% faster than a session of that
+# corner alone, which sign-off's figure matched (-2.9 ps of hold against
+# -0.5 ps); with each SPEF read into each corner, the slow corner's clock
+# arrivals fell to the fast corner's.
+set variable [dict get {slow SS_LIBS fast FF_LIBS} $corner]
+foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+  read_liberty $lib
 }
 
 # both levels' netlists, linked flat
@@ -56,22 +62,21 @@ if {[llength $lane_hold_buffers] && ![info exists ::env(FLAT_KEEP_SHARE)]} {
   unset_path_exceptions -from [get_pins hold_reg/CLK] -to $lane_hold_buffers
 }
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  set setup [sta::worst_slack -max -corner $corner]
-  set hold [sta::worst_slack -min -corner $corner]
-  set tns [sta::total_negative_slack -max -corner $corner]
-  lappend results [list $mode $corner $setup $hold $tns]
-  report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 \
-    > $report_dir/${mode}_${corner}_setup.txt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 \
-    > $report_dir/${mode}_${corner}_hold.txt
-}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set tns [sta::total_negative_slack -max]
+lappend results [list $mode $corner $setup $hold $tns]
+report_checks -path_delay max -group_path_count 10 -digits 1 \
+  > $report_dir/${mode}_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 \
+  > $report_dir/${mode}_${corner}_hold.txt
 
 if {$mode eq "func"} {
   # global hold
   # The path from the hold register at the top to the clock gates of every
-  # lane, in operation at the slow corner.
-  set hold_file $report_dir/global_hold.txt
+  # lane, in operation, for setup at the slow corner and hold at the fast.
+  set delay [dict get {slow max fast min} $corner]
+  set hold_file $report_dir/global_hold_$corner.txt
   set out [open $hold_file w]
   close $out
   foreach lane $lanes {
@@ -79,16 +84,13 @@ if {$mode eq "func"} {
     if {$pins eq ""} {
       fail "no pin $lane/hold"
     }
-    report_checks -path_delay max -corner slow -through $pins -digits 1 >> $hold_file
-    report_checks -path_delay min -corner fast -through $pins -digits 1 >> $hold_file
-    foreach {delay corner} {max slow min fast} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -through $pins]
-      if {![llength $paths]} {
-        fail "no $delay path through $lane/hold at the $corner corner"
-      }
-      set slack [get_property [lindex $paths 0] slack]
-      lappend results [list "global" "$lane $corner [expr {$delay eq "max" ? "setup" : "hold"}]" $slack]
+    report_checks -path_delay $delay -through $pins -digits 1 >> $hold_file
+    set paths [find_timing_paths -path_delay $delay -through $pins]
+    if {![llength $paths]} {
+      fail "no $delay path through $lane/hold at the $corner corner"
     }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend results [list "global" "$lane $corner [expr {$delay eq "max" ? "setup" : "hold"}]" $slack]
   }
 
   # clock arrival at the registers of every level
@@ -103,7 +105,7 @@ if {$mode eq "func"} {
     set level [expr {[regexp {^(u_lane[0-3])/} $name -> lane] ? $lane : "top"}]
     dict lappend arrivals "$level [get_full_name [lindex $clocks 0]]" [get_property $pin arrival_max_rise]
   }
-  set clock_file $report_dir/clock_arrival.txt
+  set clock_file $report_dir/clock_arrival_$corner.txt
   set out [open $clock_file w]
   puts $out [format "%-8s %-9s %7s %9s %9s %9s %9s" level clock pins min_ps mean_ps max_ps skew_ps]
   dict for {key values} $arrivals {
@@ -125,7 +127,7 @@ if {$mode eq "func"} {
 
 # summary
 set failed 0
-set out [open $report_dir/summary_$mode.txt w]
+set out [open $report_dir/summary_${mode}_$corner.txt w]
 foreach result $results {
   if {[lindex $result 0] eq "global"} {
     # the global hold path into one lane
@@ -150,7 +152,7 @@ foreach result $results {
 }
 close $out
 if {$mode eq "func"} {
-  puts [read [open $report_dir/clock_arrival.txt]]
+  puts [read [open $report_dir/clock_arrival_$corner.txt]]
 }
 if {$failed} {
   fail "negative slack, see $report_dir"
