@@ -88,8 +88,8 @@ an output from the clock's edge at the port, with the drivers and loads
 of the budgets below. The table gives the views' slack less flat
 timing's at the kindest and at the harshest pin of each group; positive is
 optimistic. The scan ports carry no timing in normal operation and are left
-out. The figures are from release 1.2's databases (runs T26 and T26-ECO
-with L13 and L13-ECO).
+out. The figures are from release 1.3's databases (runs T33 and T33-ECO
+with L17 and L17-ECO).
 
 .. list-table::
    :header-rows: 1
@@ -104,155 +104,158 @@ with L13 and L13-ECO).
    * - ``hru_lane``
      - ``dist_*``
      - hold
-     - +2.5 ps (SS, ``u_lane2/dist_data[4]``)
-     - -3.9 ps (SS, ``u_lane3/dist_exp[4]``)
-     - +2.5 ps (SS, ``u_lane2/dist_data[4]``)
-     - -3.9 ps (SS, ``u_lane3/dist_exp[4]``)
+     - +1.5 ps (FF, ``u_lane1/dist_data[24]``)
+     - +0.2 ps (FF, ``u_lane0/dist_valid``)
+     - +1.5 ps (FF, ``u_lane1/dist_data[24]``)
+     - +0.2 ps (FF, ``u_lane0/dist_valid``)
    * - ``hru_lane``
      - ``dist_*``
      - setup
-     - +4.8 ps (SS, ``u_lane1/dist_data[10]``)
-     - +1.3 ps (FF, ``u_lane2/dist_k[1]``)
-     - +4.8 ps (SS, ``u_lane1/dist_data[10]``)
-     - +1.3 ps (FF, ``u_lane2/dist_k[1]``)
+     - 0.0 ps (FF, ``u_lane0/dist_valid``)
+     - -1.0 ps (FF, ``u_lane1/dist_data[21]``)
+     - 0.0 ps (FF, ``u_lane0/dist_valid``)
+     - -1.0 ps (FF, ``u_lane1/dist_data[21]``)
    * - ``hru_lane``
      - ``hold``
      - hold
-     - +7.0 ps (SS, ``u_lane2/hold``)
-     - +3.5 ps (FF, ``u_lane0/hold``)
-     - +7.0 ps (SS, ``u_lane2/hold``)
-     - +3.5 ps (FF, ``u_lane0/hold``)
+     - +1.8 ps (FF, ``u_lane1/hold``)
+     - +0.6 ps (SS, ``u_lane0/hold``)
+     - +1.8 ps (FF, ``u_lane1/hold``)
+     - +0.6 ps (SS, ``u_lane0/hold``)
    * - ``hru_lane``
      - ``hold``
      - setup
-     - -4.6 ps (FF, ``u_lane0/hold``)
-     - -7.8 ps (SS, ``u_lane2/hold``)
-     - -4.6 ps (FF, ``u_lane0/hold``)
-     - -7.8 ps (SS, ``u_lane2/hold``)
+     - -0.5 ps (SS, ``u_lane0/hold``)
+     - -1.4 ps (FF, ``u_lane1/hold``)
+     - -0.5 ps (SS, ``u_lane0/hold``)
+     - -1.4 ps (FF, ``u_lane1/hold``)
    * - ``hru_lane``
      - ``rst``
      - hold
-     - -1.8 ps (FF, ``u_lane2/rst``)
-     - -3.8 ps (SS, ``u_lane0/rst``)
-     - -1.8 ps (FF, ``u_lane2/rst``)
-     - -3.8 ps (SS, ``u_lane0/rst``)
+     - +0.7 ps (FF, ``u_lane1/rst``)
+     - +0.4 ps (FF, ``u_lane0/rst``)
+     - +0.7 ps (FF, ``u_lane1/rst``)
+     - +0.4 ps (FF, ``u_lane0/rst``)
    * - ``hru_lane``
      - ``rst``
      - setup
-     - +4.6 ps (SS, ``u_lane3/rst``)
-     - +2.2 ps (FF, ``u_lane2/rst``)
-     - +4.6 ps (SS, ``u_lane3/rst``)
-     - +2.2 ps (FF, ``u_lane2/rst``)
+     - 0.0 ps (SS, ``u_lane0/rst``)
+     - -0.5 ps (SS, ``u_lane1/rst``)
+     - 0.0 ps (SS, ``u_lane0/rst``)
+     - -0.5 ps (SS, ``u_lane1/rst``)
    * - ``hru_lane``
      - ``sum_*``
      - hold
-     - +5.1 ps (SS, ``u_lane0/sum_data[38]``)
-     - -10.1 ps (FF, ``u_lane3/sum_data[23]``)
-     - +5.1 ps (SS, ``u_lane0/sum_data[38]``)
-     - -10.1 ps (FF, ``u_lane3/sum_data[23]``)
+     - -0.5 ps (SS, ``u_lane0/sum_data[19]``)
+     - -4.0 ps (FF, ``u_lane3/sum_done``)
+     - -0.5 ps (SS, ``u_lane0/sum_data[19]``)
+     - -4.0 ps (FF, ``u_lane3/sum_done``)
    * - ``hru_lane``
      - ``sum_*``
      - setup
-     - +14.3 ps (FF, ``u_lane3/sum_data[23]``)
-     - -4.7 ps (SS, ``u_lane1/sum_data[38]``)
-     - +14.3 ps (FF, ``u_lane3/sum_data[23]``)
-     - -4.7 ps (SS, ``u_lane1/sum_data[38]``)
+     - +3.1 ps (FF, ``u_lane2/sum_data[17]``)
+     - -0.2 ps (SS, ``u_lane1/sum_data[0]``)
+     - +3.1 ps (FF, ``u_lane2/sum_data[17]``)
+     - -0.2 ps (SS, ``u_lane1/sum_data[0]``)
    * - ``hru``
      - ``header``
      - hold
-     - +12.4 ps (SS, ``in_hdr[13]``)
-     - +1.1 ps (FF, ``in_hdr[5]``)
-     - +12.4 ps (SS, ``in_hdr[13]``)
-     - +1.1 ps (FF, ``in_hdr[5]``)
+     - +0.8 ps (FF, ``in_hdr[8]``)
+     - -1.0 ps (SS, ``in_hdr[9]``)
+     - +0.8 ps (FF, ``in_hdr[8]``)
+     - -1.0 ps (SS, ``in_hdr[9]``)
    * - ``hru``
      - ``header``
      - setup
-     - -0.2 ps (SS, ``in_hdr[5]``)
-     - -12.4 ps (SS, ``in_hdr[13]``)
-     - -0.2 ps (SS, ``in_hdr[5]``)
-     - -12.4 ps (SS, ``in_hdr[13]``)
+     - +0.4 ps (SS, ``in_hdr[5]``)
+     - -3.6 ps (FF, ``in_hdr[3]``)
+     - +0.4 ps (SS, ``in_hdr[5]``)
+     - -3.6 ps (FF, ``in_hdr[3]``)
    * - ``hru``
      - ``in_*``
      - hold
-     - +6.1 ps (SS, ``in_last``)
-     - -0.0 ps (FF, ``in_data[14]``)
-     - +6.1 ps (SS, ``in_last``)
-     - -0.0 ps (FF, ``in_data[14]``)
+     - +0.4 ps (FF, ``in_data[40]``)
+     - -1.1 ps (SS, ``in_data[45]``)
+     - +0.4 ps (FF, ``in_data[40]``)
+     - -1.1 ps (SS, ``in_data[45]``)
    * - ``hru``
      - ``in_*``
      - setup
-     - +1.1 ps (SS, ``in_valid``)
-     - -4.3 ps (FF, ``in_last``)
-     - +1.1 ps (SS, ``in_valid``)
-     - -4.3 ps (FF, ``in_last``)
+     - +0.7 ps (SS, ``in_valid``)
+     - -3.4 ps (FF, ``in_data[37]``)
+     - +0.7 ps (SS, ``in_valid``)
+     - -3.4 ps (FF, ``in_data[37]``)
    * - ``hru``
      - ``in_ready``
      - hold
-     - +0.7 ps (SS, ``in_ready``)
-     - +0.2 ps (FF, ``in_ready``)
-     - +0.7 ps (SS, ``in_ready``)
-     - +0.2 ps (FF, ``in_ready``)
+     - +0.4 ps (SS, ``in_ready``)
+     - -0.2 ps (FF, ``in_ready``)
+     - +0.4 ps (SS, ``in_ready``)
+     - -0.2 ps (FF, ``in_ready``)
    * - ``hru``
      - ``in_ready``
      - setup
-     - +0.3 ps (SS, ``in_ready``)
-     - +0.1 ps (FF, ``in_ready``)
-     - +0.3 ps (SS, ``in_ready``)
-     - +0.1 ps (FF, ``in_ready``)
+     - -0.5 ps (FF, ``in_ready``)
+     - -1.5 ps (SS, ``in_ready``)
+     - -0.5 ps (FF, ``in_ready``)
+     - -1.5 ps (SS, ``in_ready``)
    * - ``hru``
      - ``out_*``
      - hold
-     - +0.8 ps (SS, ``out_data[32]``)
-     - -5.7 ps (FF, ``out_data[81]``)
-     - +0.8 ps (SS, ``out_data[32]``)
-     - -5.7 ps (FF, ``out_data[81]``)
+     - +0.5 ps (SS, ``out_data[77]``)
+     - -6.0 ps (SS, ``out_data[2]``)
+     - +0.5 ps (SS, ``out_data[77]``)
+     - -6.0 ps (SS, ``out_data[2]``)
    * - ``hru``
      - ``out_*``
      - setup
-     - +7.4 ps (SS, ``out_data[81]``)
-     - +0.1 ps (FF, ``out_data[32]``)
-     - +7.4 ps (SS, ``out_data[81]``)
-     - +0.1 ps (FF, ``out_data[32]``)
+     - -0.5 ps (FF, ``out_valid``)
+     - -2.1 ps (SS, ``out_data[89]``)
+     - -0.5 ps (FF, ``out_valid``)
+     - -2.1 ps (SS, ``out_data[89]``)
    * - ``hru``
      - ``out_ready``
      - hold
-     - +0.4 ps (SS, ``out_ready``)
-     - +0.2 ps (FF, ``out_ready``)
-     - +0.4 ps (SS, ``out_ready``)
-     - +0.2 ps (FF, ``out_ready``)
+     - +0.1 ps (FF, ``out_ready``)
+     - -0.9 ps (SS, ``out_ready``)
+     - +0.1 ps (FF, ``out_ready``)
+     - -0.9 ps (SS, ``out_ready``)
    * - ``hru``
      - ``out_ready``
      - setup
-     - +1.1 ps (SS, ``out_ready``)
-     - +0.1 ps (FF, ``out_ready``)
-     - +1.1 ps (SS, ``out_ready``)
-     - +0.1 ps (FF, ``out_ready``)
+     - +0.7 ps (SS, ``out_ready``)
+     - -0.2 ps (FF, ``out_ready``)
+     - +0.7 ps (SS, ``out_ready``)
+     - -0.2 ps (FF, ``out_ready``)
    * - ``hru``
      - ``ring_*``
      - hold
-     - +3.8 ps (SS, ``ring_out_valid``)
-     - -5.8 ps (FF, ``ring_out_data[8]``)
-     - +3.8 ps (SS, ``ring_out_valid``)
-     - -5.8 ps (FF, ``ring_out_data[8]``)
+     - 0.0 ps (SS, ``ring_out_data[3]``)
+     - -0.7 ps (FF, ``ring_out_data[11]``)
+     - 0.0 ps (SS, ``ring_out_data[3]``)
+     - -0.7 ps (FF, ``ring_out_data[11]``)
    * - ``hru``
      - ``ring_*``
      - setup
-     - +6.6 ps (FF, ``ring_out_data[8]``)
-     - -2.9 ps (SS, ``ring_out_valid``)
-     - +6.6 ps (FF, ``ring_out_data[8]``)
-     - -2.9 ps (SS, ``ring_out_valid``)
+     - +0.6 ps (FF, ``ring_in_data[12]``)
+     - -7.0 ps (SS, ``ring_out_data[8]``)
+     - +0.6 ps (FF, ``ring_in_data[12]``)
+     - -7.0 ps (SS, ``ring_out_data[8]``)
    * - ``hru``
      - ``rst_n``
      - setup
-     - +0.7 ps (SS, ``rst_n``)
-     - -0.3 ps (FF, ``rst_n``)
-     - +0.7 ps (SS, ``rst_n``)
-     - -0.3 ps (FF, ``rst_n``)
+     - -0.1 ps (SS, ``rst_n``)
+     - -0.4 ps (FF, ``rst_n``)
+     - -0.1 ps (SS, ``rst_n``)
+     - -0.4 ps (FF, ``rst_n``)
 
 Where the views are kinder than flat timing by more than 3 ps, an
 integrator who times the block by its views should add the kindest figure
-of the pin group as extra setup or hold uncertainty at those ports. The
-residue has two causes. A view lumps the wire behind a pin into the pin's
+of the pin group as extra setup or hold uncertainty at those ports. In
+release 1.3 that is one pin, ``u_lane2/sum_data[17]`` (setup at FF, 3.1
+ps at both steppings), whose cause is not traced, and the check stays
+open in signoff/pending with that figure. In release 1.2 the residue
+had two causes. A view lumps the wire behind a pin into the pin's
 capacitance, so the driver outside is slower into it than into the
 distributed wire: at each lane's clock pin this clocks the lane's
 registers about 4 ps late at SS, and at a data pin it slows the pin's
@@ -260,37 +263,27 @@ transition, which makes setup harsher and hold kinder (``in_hdr[13]``, the
 lanes' ``hold`` pins). An output's table is taken with a lumped load at
 the pin, and the timer outside reads it at the effective capacitance of
 its own wire, which makes an output into a long wire kinder
-(``u_lane3/sum_data[23]``, 21.4 fF). The check stays open in
-signoff/pending with these figures.
+(``u_lane3/sum_data[23]``, 21.4 fF).
 
-These are release 1.2's views. After the release, commit 361e171 writes
-them by a revised method (run V4 in the run records): a clock pin carries
-the effective capacitance for the driver that the level above puts on it
-(a ``BUFx12f`` from the top's tree into each lane, 10.8 fF at SS of the
-lane pin's 17.2 fF; for the top's ports the ``BUFx2`` that its constraints
-name), an input its net's whole capacitance for setup and the effective
-one for hold, and an output's latest arc the level's own wire to the pin
-with the load at its far end, its earliest the wire's and the load's
-capacitance at the driver, at a pin capacitance of 0. Every output arc of
-release 1.2's views leaves that wire's delay out (its capacitance stands in
-the pin's), since ``set_load`` on a port drops the port net's extracted
-wire from OpenROAD's timer. Written from
-release 1.2's databases, those views fail the comparison 3 times at each
-stepping, all for setup at FF at lane outputs into the top (at most 3.4 ps,
-``u_lane1/sum_data[6]``), and agree within 1.8 ps at every top port; the
-harshest figures are 13.9 ps (``in_hdr[13]``, SS setup) and 12.7 ps
-(``u_lane3/sum_data[23]``, FF hold). They take effect with the next
-release, whose top is built against them.
+The views are written by the method of commit 361e171 (run V4 in the run
+records): a clock pin carries the effective capacitance for the driver
+that the level above puts on it (a ``BUFx12f`` from the top's tree into
+each lane, 10.8 fF at SS of the lane pin's 17.2 fF; for the top's ports
+the ``BUFx2`` that its constraints name), an input its net's whole
+capacitance for setup and the effective one for hold, and an output's
+latest arc the level's own wire to the pin with the load at its far end,
+its earliest the wire's and the load's capacitance at the driver, at a
+pin capacitance of 0. Release 1.2's views, written before it, leave every
+output's wire delay out (its capacitance stands in the pin's), since
+``set_load`` on a port drops the port net's extracted wire from
+OpenROAD's timer.
 
-A lane built by main also stands each port buffer within 3 um of its pin
-(commits 1fcc91b and 75c0d4b), so that a view no longer lumps a wire
-inside the lane into a pin: in release 1.2 the output drivers stood up to
-31 um from their pins and the ``hold`` input's buffer 152 um, and in the
-lane of release 1.3's first run every port buffer stands within 2.7 um.
-That lane failed sign-off on one internal net's slew, so no top built
-against it has been compared with flat timing yet. The top's own port
-buffers are still placed by the placer (``in_hdr[13]``'s stood 88.6 um
-from its pin in release 1.2).
+The lane stands each port buffer within 3 um of its pin (commits 1fcc91b
+and 75c0d4b), so that a view does not lump a wire inside the lane into a
+pin; in release 1.2 the output drivers stood up to 31 um from their pins
+and the ``hold`` input's buffer 152 um. The top's own port buffers are
+placed by the placer (``in_hdr[13]``'s stood 88.6 um from its pin in
+release 1.2).
 
 Outline and pins
 ----------------
@@ -440,10 +433,10 @@ odd number of flops inverts the pattern.
      - ``ring_clk``
 
 Each lane chain holds 1,113 flops, each of the top's core chains 973 or
-974 and the ring chain 103, so a full load of the core-clock chains takes
+974 and the ring chain 109, so a full load of the core-clock chains takes
 1,113 shift cycles (11.1 us at 10 ns), set by the lanes' chains. The
-lengths are those of the final netlists of the run of release 1.2 (runs
-L13 and T26), as the stitching stage writes them to
+lengths are those of the final netlists of the run of release 1.3 (runs
+L17 and T33), as the stitching stage writes them to
 build/LEVEL/reports/scan_chains.txt, and the scan shift check runs a pattern
 through every chain of the final netlists at both steppings. In release
 1.0.1 the top's core chains held 1,802 flops each.
@@ -458,10 +451,10 @@ every lane's M6 supply pins, and the lanes carry M5 straps over their SRAMs.
 
 The static IR drop, with each SRAM at 4 mW and each lane at the power of
 its own sign-off run on the workload (66.1 mW), is 0.92% on VDD and 0.96% on VSS at the top
-(run T26) and 0.52% and 0.47% inside a lane (run L13), within the shares of
-2% and 1%. Their sum, 1.44% and 1.43%, bounds each rail's drop from the block's
+(run T33) and 0.48% and 0.45% inside a lane (run L17), within the shares of
+2% and 1%. Their sum, 1.40% and 1.41%, bounds each rail's drop from the block's
 straps to any cell. The whole block takes 303.9 mW on the workload at
-TT and 1,040 ps, 309.7 mW at 1,000 ps (runs T26 and T26-ECO).
+TT and 1,040 ps, 309.7 mW at 1,000 ps (runs T33 and T33-ECO).
 
 Caveats
 -------
@@ -475,20 +468,19 @@ Caveats
 What was run and what was not
 -----------------------------
 
-The figures here come from the run of release 1.2, ``make signoff`` from a
-clean checkout of commit ba6eee4 (runs L13, L13-ECO, T26 and T26-ECO in
+The figures here come from the run of release 1.3, ``make signoff`` from a
+clean checkout of commit 7ba421d (runs L17, L17-ECO, T33 and T33-ECO in
 the run records). Both levels give SIGNOFF PASS at 1,040 ps and at 1,000
-ps. The lane is release 1.1's, with the measured views; its ECO changed no
-cell, and its frozen-layout check compares the ECO's database with the
-first stepping's DEF. Flat timing across both levels passes in both modes
-at both steppings, scan shift passes through all 21 chains at both
-steppings, and the top's clock nets stay under 304 ps. The view comparison
-stays open at both steppings (Timing views). The hand-off views of both
-steppings were built by make in the same clone after the run. A second
-run of ``make signoff``, from a clean checkout of commit e0168dc, built the
-same DEFs and netlists byte for byte, gave SIGNOFF PASS at both levels and
-steppings again, and passed every own check but the view comparison, open
-with the same figures (24 passed, 2 open, 209 minutes).
+ps. The lane's ECO changed no cell, and its frozen-layout check compares
+the ECO's database with the first stepping's DEF. Scan shift passes
+through all 21 chains at both steppings, and the top's clock nets stay
+under 304 ps. Flat timing across both levels failed in that run on one
+SRAM address path, -0.2 ps of hold at FF where sign-off reads +2.2 ps,
+because the check then loaded both corners in one session; run one
+corner a session (commit 5726d0a) on the release's databases, it passes
+in both modes at both steppings (run F1). The view comparison stays open
+at both steppings (Timing views). The hand-off views of both steppings
+were built by make in the same clone after the run.
 
 Not run: timing with an SRAM model other than the kit's typical one; DRC on
 the windows that the deck leaves out by default (it ran on 145 of the top's

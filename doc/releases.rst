@@ -44,7 +44,7 @@ In the run records a release run is named by level, L for the lane and T
 for the top, with the suffix -ECO for the same run's second stepping at
 1,000 ps. The run records hold the account of every release run, and the
 step lines and verdicts of each are kept under runs/ (release-1.0.txt to
-release-1.3-run3.txt). runs/signoff.csv holds the figures that the latest
+release-1.3-run6.txt). runs/signoff.csv holds the figures that the latest
 release's ``--record`` wrote. Those of an earlier release stand in the
 commit that recorded it.
 
@@ -57,6 +57,24 @@ commit that recorded it.
      - run time
      - sign-off
      - steps passed, open, failed
+   * - 1.3
+     - 7ba421d (sixth run)
+     - L17, L17-ECO, T33, T33-ECO
+     - 128 minutes
+     - PASS at all four
+     - 26 passed, 4 open, 0 failed
+   * - 1.3, fifth run
+     - ba3810c
+     - L17, L17-ECO, T32, T32-ECO
+     - 154 minutes
+     - PASS at ``hru_lane`` and ``hru_lane_1000``, FAIL at ``hru`` and ``hru_1000`` (slack, one hold path at FF)
+     - 24 passed, 4 open, 2 failed
+   * - 1.3, fourth run
+     - a167beb
+     - L17, L17-ECO, T32
+     - stopped in the top's sign-off
+     - FAIL at ``hru_lane`` and ``hru_lane_1000`` on their pending rows alone; the top's hold miss found before the stop
+     - stopped
    * - 1.3, third run
      - 606a65c, continued at d18f5dd
      - L16, L16-ECO, T31, T31-ECO
@@ -106,18 +124,16 @@ commit that recorded it.
      - PASS at 1,040 ps, OPEN at 1,000 ps
      - 18, 2, 0
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
-Release 1.3 builds the top against the views of commit 361e171 with the
-lane's port buffers at its pins and the top's late port registers fed
-through repeaters, and mends two faults at the top's ports. Its first
-run, from commit b9ecc0d, failed at the lane and came before the mends;
-the second built the top to its final stage; the third built and closed
-both levels at both steppings, and its sign-off failed at the top on one
-clock pin and, at 1,000 ps, on the lane abstract's implant layers, for
-which commit e46b288 changes the tree stage and the abstract writer, with
-no release run since.
+Release 1.3 is commit 7ba421d. It builds the top against the views of
+commit 361e171 with the lane's port buffers at its pins and the top's
+late port registers fed through repeaters, and mends two faults at the
+top's ports. Its sixth run gives SIGNOFF PASS at every configuration;
+flat timing and the view comparison are open at both steppings
+(signoff/pending), so the release is not signed off in full. The first
+five runs each failed or were stopped; the sections below give each.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,6 +182,18 @@ and route, and the floorplan check:
   a scan input at -15.3 ps and three operational inputs up to -1.8 ps
   short at FF (run P3).
 
+* The lane's global-route repair works to 70% of the slew limit, where
+  both levels had 80% (commit a167beb). The lane's 89-load ``net1442``
+  read 242.9 ps at global route and 338.1 ps routed, over the 320 ps
+  limit, in the third run; with the new margin the lane's worst pin is
+  257.7 ps at SS (run L17).
+* The timing swaps end with a hold pass (commit 7ba421d): each cell on a
+  path with less than 3 ps of hold moves one flavour slower where setup
+  through it keeps 5 ps and its loads stay within 95% of the slew limit.
+  The routed ECO's incremental route had moved a clock wire that it was
+  not asked to touch and taken an SRAM address path from +10.7 ps to
+  -0.5 ps of hold at FF (run T32).
+
 * Both levels' views are written by the method of commit 361e171 (run
   V4). A clock pin carries the effective capacitance for the driver that
   the level above puts on it, an input its capacitance by analysis, and an
@@ -187,9 +215,17 @@ and route, and the floorplan check:
 * The routed ECO takes a port of the design in its slew list (commits
   2eb0321 and 8384bac), which the views' output transitions now need at
   ``scan_out[3]``.
-* signoff/pending lists the lane's electrical items, the top's clock pin
-  and lane abstract at sign-off, flat timing and the view comparison,
-  each with the third run's figures.
+* The tree stage's pass for distant sinks also looks at the repeaters of
+  repair_clock_nets (commit e46b288), and the abstracts carry no implant
+  layer, so the lane's two steppings give the same abstract. In the third
+  run one register hung on a repeater 62 um away (147.9 ps at TT against
+  60 ps), and the ECO's SLVT cell put SLVTN and SLVTP obstructions in the
+  lane's second abstract alone.
+* signoff/pending at commit 7ba421d lists flat timing and the view
+  comparison at both steppings, with the third run's figures. After the
+  release, commit 5726d0a times flat timing one corner a session and
+  removes its rows (run F1), and the view comparison's rows carry the
+  sixth run's figures.
 
 Two claims of release 1.2's records were measured again and withdrawn or
 confirmed. The flow's stages do time each output with its wire (run P1),
@@ -310,9 +346,88 @@ Of the own checks, flat timing failed at both steppings (-11.4 and
 the view comparison on one lane pin (3.7 ps against 3 ps); scan shift,
 four-state, SLVT share, utilization, clock slew (207.2 ps) and the
 floorplan check on the top's placed, closed and ECO databases passed.
-Release 1.2 stays the current release. The run records give the run and
+The run records give the run and
 its probes (Release 1.3, third run; The strip beside the SRAM column read
 again), and runs/release-1.3-run3.txt its step lines.
+
+Fourth and fifth runs
+~~~~~~~~~~~~~~~~~~~~~
+
+A start from commit 3eed4e0 at 00:40 UTC on 28 December 2026 was stopped
+after its lane's sign-off, which was OPEN on ``net1442`` as in the third
+run. The fourth run, from a fresh clone of commit a167beb at 00:50 UTC,
+built the lane (L17) with the new slew margin. Its sign-off passed
+electrical at both steppings, and both lane configurations gave SIGNOFF
+FAIL on their pending rows alone, which commit ba3810c removes with the
+top's rows for the clock pin and the lane abstract. Its top (T32) failed
+slack on one path, ``u_mask_store.address[1][7]_reg`` into its SRAM's
+``addr_in[7]``, -0.5 ps of hold at FF in both modes, and passed clocks
+and macros; the run was stopped at 02:47 in the top's sign-off once the
+cause was found (Changes from release 1.2). The fifth run, from a fresh
+clone of commit ba3810c at 01:38 UTC, built the same DEFs byte for byte
+and ran to its end in 154 minutes: both lane configurations SIGNOFF PASS,
+both top configurations SIGNOFF FAIL on that hold path alone, with DRC,
+LVS, IR, clocks and macros passed (24 passed, 4 open, 2 failed). runs/release-1.3-run4.txt
+and runs/release-1.3-run5.txt keep their step lines.
+
+Sixth run
+~~~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 7ba421d from
+02:47 to 04:55 UTC on 28 December 2026 (128 minutes on 15 cores,
+beside the fifth run until 04:12), with the hold pass in the timing swaps.
+Its lane is L17 byte for byte, and its top (T33) is T32 up to the routed
+ECO. The closing swaps took the SRAM address path to +2.2 ps at FF with one
+swap more than T32 (62 in all). All four configurations give
+SIGNOFF PASS (26 passed, 4 open, 0 failed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane (L17, L17-ECO)
+     - top (T33, T33-ECO)
+   * - setup at 1,040 ps, sign-off
+     - +68.9 ps
+     - +5.8 ps
+   * - hold at FF, operation and shift
+     - +14.8 ps, +11.3 ps
+     - +2.2 ps, +0.4 ps
+   * - setup at 1,000 ps, sign-off
+     - +37.2 ps, no swap
+     - +6.0 ps, 212 swaps (0.53%) after 62 closing swaps (0.16%)
+   * - port skew at FF
+     - 17.4 ps
+     - 23.8 ps (26.8 ps at SS)
+   * - worst slew at SS
+     - 257.7 ps (L16: 338.1 ps)
+     - 298.6 ps
+   * - cells placed, utilization
+     - 28,023, 54.6%
+     - 39,941, 49.9%
+   * - power on the workload, TT
+     - 66.1 mW
+     - 303.9 mW
+   * - IR drop, VDD and VSS
+     - 0.48% and 0.45%
+     - 0.92% and 0.96%
+   * - DRC
+     - no error class beyond a stock block's, 36 of 154 windows
+     - no error class beyond a stock block's, 145 of 725 windows
+
+Of the own checks, scan shift (4 lane chains, 21 top chains at both
+steppings), four-state, SLVT share, utilization (54.62% and 49.93%), clock
+slew (243.1 ps) and the floorplan check on the top's placed, closed and
+ECO databases passed, with every bad-input test; flat timing was open at
+both steppings on one hold path (-0.2 ps at FF, the SRAM address path that
+sign-off holds at +2.2 ps), and the view comparison on one lane pin
+(``u_lane2/sum_data[17]``, views 3.1 ps kinder than flat timing in setup
+at FF). Commit 5726d0a, after the run, times flat timing one corner a
+session, as sign-off does; on this run's databases the check then passes
+both modes at both steppings (run F1: setup +5.8 ps and +6.0 ps, hold +2.2
+ps, shift-mode hold +0.4 ps). runs/release-1.3-run6.txt keeps the step
+lines, and the run records give the fourth to sixth runs with their probes
+(Release 1.3, fourth to sixth runs).
 
 Release 1.2
 -----------
